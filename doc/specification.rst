@@ -12,9 +12,97 @@ Each port moves one 512-bit link flit every two lane_clk cycles. A link flit
 carries three 128-bit NoC flits, so a port carries 96 Gb/s of payload at the
 full lane rate (lane_clk at 500 MHz) and 48 Gb/s at half rate (250 MHz).
 
-This section of the specification fixes the link format, the protocol rules
-and the interfaces between the levels. The clocking, floorplan and budget
-derivations follow in later sections.
+Design overview
+---------------
+
+We follow one NoC flit through a port. It enters the top's ``noc_ingress`` on
+a VC for which the upstream NoC held a credit, gets the next 10-bit sequence
+number and is written into the replay buffer. The replay buffer is two
+single-port 256x128 SRAMs, banked on sequence bit 0, with a small write queue
+per bank, and a 512 x 4 flop array beside it holds each flit's VC and last
+bit. It is the send queue and the replay store at once, so ingress needs no
+per-VC buffer. ``link_packer`` reads up to three flits in sequence order and
+writes them as one entry into the partition's TX FIFO. In lane_clk,
+``tx_builder`` adds the header (our ack, nak and credits), computes the CRC-32
+and sends the link flit as two lane words.
+
+At the far end, each lane is aligned separately (``lane_align``), the four
+lanes are deskewed, ``rx_framer`` splits the words into link flits and checks
+the CRC, and ``rx_link`` checks the sequence numbers, keeps the ack and nak
+state and makes all retry decisions. Accepted slots cross to noc_clk in the
+RX FIFO and are written into ``rx_buffer``, four two-port 128x64 register
+files (two pairs of 64-bit halves, VCs 0 to 3 in one pair and 4 to 7 in the
+other, 32 entries per VC) with a 256 x 1 flop array for the last bits.
+``noc_egress`` sends them on to the downstream NoC and pulses a dequeue back
+to the partition. That dequeue count travels home in the next header and
+becomes a new NoC credit at the sending end.
+
+.. list-table:: Units of ``ncb_port`` (lane_clk unless noted)
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``lane_clock_switch``
+     - glitch-free switch between lane_clk_a and lane_clk_b behind their test
+       muxes, with the status of the source in use and the release of a
+       stopped source
+   * - ``lane_align`` (4)
+     - marker search and lock, one per lane
+   * - ``lane_deskew``
+     - ``DESKEW_DEPTH`` words per lane, registered 256-bit output
+   * - ``rx_framer``
+     - word 0 and word 1 framing and CRC check, with the remainder of word 0
+       held for word 1
+   * - ``rx_link``
+     - header decode, sequence check, nak state, acks, replay timer, nak
+       filter and replay epoch
+   * - ``async_fifo`` (RX, TX)
+     - 4-entry Gray-pointer FIFOs between lane_clk and noc_clk
+   * - ``credit_sync``
+     - cumulative dequeue counts per VC in noc_clk, Gray coded and
+       synchronized into lane_clk
+   * - ``tx_builder``
+     - data, idle and marker flits, CRC generation, 256-bit output register
+   * - ``ring_node``
+     - ring hop, port registers and their crossings (ring_clk)
+
+.. list-table:: Units of ``ncb_top``, one per port unless noted (noc_clk)
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``noc_ingress``
+     - input register, credit check, sequence numbers
+   * - ``replay_buffer``
+     - two ``sram_sp_256x128``, a write queue per bank, the 512 x 4 side
+       array in clock-gated flops
+   * - ``link_packer``
+     - reads up to three flits in sequence order per TX FIFO entry
+   * - ``retry_exec``
+     - ack pointer, rewind on a replay request, restart
+   * - ``noc_credit``
+     - held and grantable NoC credits per VC, ``pN_noc_in_credit``
+   * - ``rx_buffer``
+     - four ``sram_tp_128x64`` and the 256 x 1 last-bit array
+   * - ``noc_egress``
+     - per-VC downstream credits, one flit per cycle, dequeue pulses
+   * - ``ring_node`` (one)
+     - the ring's top node and the top registers (ring_clk)
+
+SRAMs, clock gates, clock muxes and synchronizers are placed only through
+their wrappers (``sram_sp_256x128``, ``sram_tp_128x64``, ``clock_gate``,
+``clock_mux``, ``sync_cell``, ``reset_sync``). The SRAM wrappers have
+behavioral models of our own with the Liberty pin names and plain overwrite,
+because the platform's models OR new data into the old word and the
+register file's model has other ports than its LEF.
+
+The partition is planned at about 26,000 cells with ``DESKEW_DEPTH = 4``.
+The depth may be set from 2 to 6 after the first synthesis, which changes the
+skew that can be removed but not the throughput. The top's own logic is
+planned at about 28,000 cells (see `Sizes`_).
+
+The ports of both levels, the register ring and all registers are given in
+the *Rinkite-NCB interface* document.
 
 Link format
 -----------
@@ -54,10 +142,10 @@ Header
      - Meaning
    * - [1:0]
      - kind
-     - 0 idle, 1 data, 2 marker, 3 reserved (handled as idle)
+     - 0 idle, 1 data, 2 marker, 3 training fill (carries nothing)
    * - [3:2]
      - count
-     - slots in use, 0 to 3, packed from slot 0; 0 in an idle flit
+     - slots in use (0 to 3), packed from slot 0, and 0 in an idle flit
    * - [13:4]
      - seq
      - sequence number of slot 0; slot ``j`` has ``seq + j`` (mod 1024)
@@ -128,8 +216,9 @@ its own kind. Word 1 carries the training fields and the CRC:
      - 0
 
 While training, a port sends a repeating group of four link flits: one marker
-flit followed by three idle flits (eight lane words). The idle flits carry
-ack 0, nak 0 and credits 0 and are ignored by a training receiver.
+flit followed by three fill flits of kind 3 (eight lane words). A fill flit
+carries nothing and every receiver ignores it, so the end that goes up first
+can keep receiving the far end's marker groups until that end is up too.
 
 Lane alignment and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,9 +228,11 @@ training each lane searches its own words for ``MARKER(k)``. A lane locks after
 four markers spaced exactly eight words apart. Once every lane is locked, the
 deskew unit delays each lane by the number of words that it leads the latest
 lane, so that the four markers leave the deskew unit in the same cycle. The
-skew that can be removed is ``DESKEW_DEPTH - 1`` words (3 words at the
-planned depth of 4, which is 6 ns at full rate and 12 ns at half rate). A
-larger skew keeps the port in training and is shown in its status register.
+skew that can be removed is ``DESKEW_DEPTH - 1`` words, and at most 3 words,
+because markers repeat every eight words and a skew of four words can't be
+told from one of the other sign (3 words at the planned depth of 4, which is
+6 ns at full rate and 12 ns at half rate). A larger skew keeps the port in
+training and is shown in its status register.
 The marker word leaving the deskew unit is word 0 of a flit, and framing
 alternates word 0 and word 1 from there.
 
@@ -174,8 +265,8 @@ sequence ``s`` and count ``n``, and the receiver's expected sequence ``e``:
    * - Case
      - Action
    * - ``(e - s) mod 1024 < n``
-     - accept slots ``e - s`` to ``n - 1``; ``e`` advances past them; the nak
-       state ends
+     - accept slots ``e - s`` to ``n - 1``, advance ``e`` past them and leave
+       the nak state
    * - ``e`` lies beyond ``s + n - 1`` (the flit lies wholly behind)
      - duplicate: drop it, no nak
    * - ``s`` lies beyond ``e``
@@ -224,9 +315,19 @@ four replays without ack progress, a good marker flit with ready 0 while up,
 a lane reset, a rate switch, link enable cleared, or the NoC reset handshake
 of its own port. A training port sends marker groups. It sets ready once its
 lanes are locked, deskewed and framed and it has received two good marker
-flits. It goes up when it is ready and receives a good marker with ready set,
-and, if its own restart flag is set, with restart_seen set too. A marker with
-ready set that arrives while up is ignored.
+flits. It goes up when it is ready, at least one of its own markers has
+carried ready, and it receives a good marker with ready set (with
+restart_seen set too if its own restart flag is set). A marker with ready set
+that arrives while up is ignored. The rule on its own markers avoids a
+livelock: without it, an end could go up on the far end's marker without
+ever having told the far end that it was ready, and the far end's lanes
+would then lose lock on the missing markers.
+
+The fourth replay without ack progress is not sent. The link drops to
+training instead, and the replay at link-up takes its place. The nak state of
+the receiver survives a retrain. Replays are spaced at least eight lane_clk
+cycles apart, so that the epoch never moves twice while the noc side samples
+it. A replay decided inside that window is held and started when it ends.
 
 After a retrain without a restart, the link resumes by a replay from ``A``.
 The far end drops whatever it had already accepted as duplicates.
@@ -270,156 +371,165 @@ ingress still accepts flits on credits already granted.
 
 After both ends leave reset and train, each VC may grant 32 credits.
 
-Partition interface
--------------------
 
-.. list-table:: ncb_port ports
+Clocks, modes and resets
+------------------------
+
+Clocks
+~~~~~~
+
+The clocks below are all asynchronous to one another. The lane clocks of one
+port come from that port's quad, so two ports are also asynchronous to each
+other.
+
+.. list-table:: SDC clocks (N is 0 to 3)
    :header-rows: 1
 
-   * - Port
-     - Dir
-     - Width
-     - Clock
-     - Function
-   * - lane_clk_a, lane_clk_b
-     - in
-     - 1
-     -
-     - lane clocks from the quad (500 and 250 MHz)
-   * - lane_rst_n
-     - in
-     - 1
-     - async
-     - lane reset, low active
-   * - lane_rx_data
-     - in
-     - 256
-     - lane_clk
-     - received lane word
-   * - lane_tx_data
-     - out
-     - 256
-     - lane_clk
-     - transmitted lane word, from a register
-   * - noc_clk, noc_rst_n
-     - in
-     - 1
-     -
-     - NoC clock (after the top's test mux) and NoC reset, low active
-   * - ring_clk, ring_rst_n
-     - in
-     - 1
-     -
-     - ring clock (after the top's test mux) and ring reset, low active
-   * - ring_in_valid, ring_in_data
-     - in
-     - 1, 16
-     - ring_clk
-     - ring from the north
-   * - ring_out_valid, ring_out_data
-     - out
-     - 1, 16
-     - ring_clk
-     - ring to the south, from registers
-   * - scan_clk, scan_en, test_mode
-     - in
-     - 1
-     -
-     - test clock, shift enable, test mode
-   * - scan_in, scan_out
-     - in, out
-     - 8
-     - scan_clk
-     - chains: 0 to 4 lane_clk, 5 and 6 noc_clk, 7 ring_clk
-   * - port_rst
-     - out
-     - 1
-     - noc_clk
-     - holds the port's NoC engine at the top in reset
-   * - link_up
-     - out
-     - 1
-     - noc_clk
-     - the link is up
-   * - rx_valid, rx_ready
-     - out, in
-     - 1
-     - noc_clk
-     - RX FIFO head valid; pop
-   * - rx_restart
-     - out
-     - 1
-     - noc_clk
-     - the head is a restart entry
-   * - rx_count
-     - out
-     - 2
-     - noc_clk
-     - accepted slots in the head, packed from slot 0
-   * - rx_data
-     - out
-     - 384
-     - noc_clk
-     - slot ``j`` at ``[128j+127:128j]``
-   * - rx_vc, rx_last
-     - out
-     - 9, 3
-     - noc_clk
-     - slot ``j`` VC at ``[3j+2:3j]``, last at ``[j]``
-   * - rx_ack
-     - out
-     - 10
-     - noc_clk
-     - far end's cumulative ack
-   * - rx_credit
-     - out
-     - 48
-     - noc_clk
-     - far end's cumulative dequeue counts, or its free slots in a restart
-       entry
-   * - rx_epoch
-     - out
-     - 2
-     - noc_clk
-     - new replay epoch, in a restart entry
-   * - replay_epoch, replay_seq, replay_restart
-     - out
-     - 2, 10, 1
-     - noc_clk
-     - replay request: epoch, start ``E``, and whether it comes from a restart
-   * - tx_valid, tx_ready
-     - in, out
-     - 1
-     - noc_clk
-     - TX FIFO write; space available
-   * - tx_count, tx_data, tx_vc, tx_last
-     - in
-     - 2, 384, 9, 3
-     - noc_clk
-     - slots, as for RX
-   * - tx_seq, tx_epoch
-     - in
-     - 10, 2
-     - noc_clk
-     - sequence number of slot 0; epoch the entry was written in
-   * - deq_valid, deq_vc
-     - in
-     - 1, 3
-     - noc_clk
-     - one NoC flit of that VC left egress
+   * - Top
+     - Partition
+     - Source
+     - Period
+   * - ``noc_clk``
+     - ``noc_clk``
+     - port ``noc_clk``, after the top's test mux, one tree for both levels
+     - 1.0 ns
+   * - ``pN_lane_clk_a``
+     - ``lane_clk_a``
+     - port on the east edge, quad LC PLL
+     - 2.0 ns
+   * - ``pN_lane_clk_b``
+     - ``lane_clk_b``
+     - port on the east edge, quad ring PLL
+     - 4.0 ns
+   * - ``pN_lane_clk``
+     - ``lane_clk``
+     - generated (``-combinational``) on the clock switch output, master
+       ``lane_clk_a`` in full and ``lane_clk_b`` in half
+     - 2.0 ns or 4.0 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - port ``ring_clk``, after the top's test mux
+     - 5.0 ns
+   * - ``scan_clk``
+     - ``scan_clk``
+     - port ``scan_clk``, shift mode only
+     - 10.0 ns
 
-All ``rx_*`` fields are the RX FIFO's head and are valid with ``rx_valid``.
-An entry is written for every good data or idle flit while the link is up
-(with ``rx_count`` 0 when no slot was accepted), and one restart entry at the
-end of a training with a restart. The RX FIFO cannot overflow, because the
-top pops an entry in at most three noc_clk cycles and the lane domain writes
-at most one every two lane_clk cycles.
+Setup uncertainty is 3% of each period (30, 60, 120, 150 and 300 ps) and hold
+uncertainty is 10 ps. Each crossing family is bounded by
+``set_max_delay -ignore_clock_latency`` together with ``set_false_path
+-hold``, with a written reason, so that the skew between the bits of a Gray
+pointer or a held field stays bounded. A clock group is used only for
+``lane_clk_a`` and ``lane_clk_b`` of one port, which are exclusive behind the
+switch.
 
-Replay request outputs change together, in one noc_clk cycle, after the epoch
-has passed a synchronizer and ``E`` has been sampled. The top acts when
-``replay_epoch`` differs from its own epoch. With ``replay_restart`` set, it
-stops writing the TX FIFO until it pops the restart entry, which carries the
-same epoch.
+Modes
+~~~~~
+
+.. list-table:: Timing modes
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - full
+     - ``test_mode = 0``, the b branch's gate enable in each port at 0
+     - noc, ring, both lane sources, lane_clk from a
+   * - half
+     - ``test_mode = 0``, the a branch's gate enable in each port at 0
+     - noc, ring, both lane sources, lane_clk from b
+   * - shift
+     - ``test_mode = 1``, ``scan_en = 1``
+     - ``scan_clk`` only
+
+Full is the main mode. Only the idle branch is held. The live enable is never
+held at 1, because the static timer passes no edge through an ICG whose enable
+is held at 1, and the lane registers would then go untimed. The flow times one
+merged SDC with ``test_mode`` and ``scan_en`` free, and sign-off holds them
+per mode. Ports with different rates need no separate mode, because the ports
+are asynchronous to each other.
+
+The test muxes for noc_clk and ring_clk sit once, at the top's clock roots,
+so both levels share one tree in every mode. Each partition has test muxes on
+lane_clk_a and lane_clk_b ahead of the switch, so that the switch's flops
+are clocked in shift too.
+
+Lane clock switch
+~~~~~~~~~~~~~~~~~
+
+Each branch of the switch is an ICG followed by an AND gate, and the two
+branches are combined into lane_clk. CONTROL.rate is synchronized into the
+domain of each source, and a branch is enabled only after the other branch's
+enable has fallen. When a stopped source is released (see `Rate switch`_), the
+AND gate of its branch is closed before the other branch is enabled. We need
+the gate because the ICG's latch keeps its enable while the clock rests high,
+so a PLL that stopped high would leave the old branch at 1.
+
+No high or low phase of lane_clk may be shorter than 1 ns during a switch in
+either direction.
+
+Rate switch
+~~~~~~~~~~~
+
+Software changes the rate in three steps: write CONTROL.rate, poll
+STATUS[0] until it shows the new source, and only then stop the old PLL. The
+link drops to training when the rate changes and comes back up by itself once
+the far end runs at the same rate. If the old source has already stopped, the
+switch releases it after 16 ring_clk cycles without an edge, and completes
+whether the stopped clock rests high or low.
+
+Resets
+~~~~~~
+
+Each domain has a reset pin, low active and asynchronous at the pin:
+``noc_rst_n``, ``ring_rst_n`` and ``pN_lane_rst_n``. Inside, each passes a
+three-stage reset synchronizer (``reset_sync``) in each clock domain that it
+clears, and flops are reset synchronously, because the ASAP7 scan flops have
+no asynchronous reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Slowest clock
+     - Minimum low time
+   * - ``noc_rst_n``
+     - the link layer of all ports on both clock sides (sequence numbers,
+       acks, epochs, credit counts, replay and receive buffers, both sides of
+       every FIFO and of ``credit_sync``), the NoC engines, the overflow
+       bits of NOC_STATUS
+     - lane_clk_b
+     - 12 ns
+   * - ``pN_lane_rst_n``
+     - the physical layer of port N (alignment, deskew, framing, CRC, the TX
+       pipeline, training)
+     - lane_clk_b
+     - 12 ns
+   * - ``ring_rst_n``
+     - the registers of the top and of all ports
+     - ring_clk
+     - 15 ns
+
+Each minimum is three periods of the slowest clock that the reset must clear.
+A low pulse of that length is seen by at least two rising edges of that clock
+at any phase, which is what the first stage of the synchronizer needs. The
+resets may be asserted and released in any order and may overlap. Each still
+needs its minimum length. The behavior of the ports during and just after each
+reset is given in the *Rinkite-NCB interface* document.
+
+A lane reset alone takes the link down. The port retrains and resumes by a
+replay from the last ack, so no accepted flit and no credit is lost. A ring
+reset restores the registers' reset values, and the link follows as if those
+values had been written. For example, a port running at half rate switches
+back to lane_clk_a, because CONTROL resets to 0x0002.
+
+A NoC reset is a restart of the near end, and what it loses is given in
+`NoC restart`_. For example, if the far end holds flits 700 to 739
+unacknowledged when our NoC reset comes, those 40 flits are lost, together
+with everything in our buffers, and after the training both ends number
+their flits from 0 again. NoC ingress takes no flit during the reset, since
+the upstream NoC holds no credit until the link is up again.
 
 NoC reset handshake
 ~~~~~~~~~~~~~~~~~~~
@@ -434,197 +544,351 @@ the lane side releases its state and drops the acknowledgement. ``port_rst``
 stays asserted from the reset until the handshake has ended. While lane_clk
 is stopped, the handshake waits, so no old flit, ack or credit reaches the NoC.
 
-Top interface
--------------
+Latency and throughput
+----------------------
 
-.. list-table:: ncb_top ports (N is 0 to 3)
+Throughput
+~~~~~~~~~~
+
+A port sends 384 bits of payload per link flit, one link flit every two
+lane_clk cycles. That is 96 Gb/s at full rate and 48 Gb/s at half rate, or
+0.75 and 0.375 NoC flits per ns. Ingress and egress each take one 128-bit flit
+per noc_clk cycle (128 Gb/s), so the NoC side has a third in hand at full
+rate. The RX FIFO receives at most one entry every 4 ns at full rate, and the
+top pops one in at most 3 ns.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+Two latencies have limits, and both are counted with every register on the
+path and the worst synchronizer phase. A synchronizer counts as three cycles
+of its destination clock, two stages and up to one cycle of phase.
+
+.. list-table:: Latency budgets
    :header-rows: 1
 
-   * - Port
-     - Dir
-     - Width
-     - Clock
-     - Function
-   * - noc_clk, noc_rst_n
-     - in
-     - 1
-     -
-     - 1 GHz NoC clock and reset
-   * - pN_noc_in_valid, pN_noc_in_data, pN_noc_in_vc, pN_noc_in_last
-     - in
-     - 1, 128, 3, 1
-     - noc_clk
-     - ingress flit
-   * - pN_noc_in_credit
-     - out
-     - 8
-     - noc_clk
-     - one credit per VC per cycle to the upstream NoC
-   * - pN_noc_out_valid, pN_noc_out_data, pN_noc_out_vc, pN_noc_out_last
-     - out
-     - 1, 128, 3, 1
-     - noc_clk
-     - egress flit
-   * - pN_noc_out_credit
-     - in
-     - 8
-     - noc_clk
-     - one credit per VC per cycle from the downstream NoC
-   * - pN_lane_clk_a, pN_lane_clk_b, pN_lane_rst_n
-     - in
-     - 1
-     -
-     - lane clocks and reset of port N
-   * - pN_lane_rx_data, pN_lane_tx_data
-     - in, out
-     - 256
-     - pN_lane_clk
-     - lane words
-   * - ring_clk, ring_rst_n
-     - in
-     - 1
-     -
-     - 200 MHz ring clock and reset
-   * - ring_in_valid, ring_in_data
-     - in
-     - 1, 16
-     - ring_clk
-     - ring from the previous bridge
-   * - ring_out_valid, ring_out_data
-     - out
-     - 1, 16
-     - ring_clk
-     - ring to the next bridge
-   * - scan_clk, scan_en, test_mode
-     - in
-     - 1
-     -
-     - test
-   * - scan_in, scan_out
-     - in, out
-     - 44
-     - scan_clk
-     - chains 0 to 10 noc_clk and 11 ring_clk of the top; chains
-       ``12+8N`` to ``19+8N`` of port N
+   * - Path
+     - Budget
+     - Worst, full / half
+     - Limit, full / half
+   * - Credit return
+     - 2 noc (dequeue pulse, counter) + 7 lane (synchronizer 3, wait for the
+       next word 0 up to 2, build, output register)
+     - 16 / 30 ns
+     - 25 / 45 ns (5 noc + 10 lane)
+   * - Nak to replay
+     - 5 lane (input register, deskew, word 1, CRC, decision) + 7 noc
+       (synchronizer 3, rewind, SRAM read, pack, FIFO write) + 7 lane
+       (synchronizer 3, FIFO read, build, output register, a flit in
+       progress up to 2)
+     - 31 / 55 ns
+     - 36 / 64 ns (14 lane + 8 noc)
 
-Egress starts with no NoC credits. The downstream NoC grants them with
-``pN_noc_out_credit`` after reset, and egress sends a flit on a VC only while
-it holds a credit for it.
+The margins are 9 and 15 ns for the credit return and 5 and 9 ns for the
+replay. The credit return is measured from the noc_clk edge at which egress
+sends a flit (``pN_noc_out_valid``) to the lane_clk edge at which
+``pN_lane_tx_data`` carries word 0 of the first link flit whose credit field
+counts it. The replay latency is measured from the lane_clk edge that delivers
+word 1 of the flit carrying the nak on ``pN_lane_rx_data`` to the lane_clk edge
+at which ``pN_lane_tx_data`` carries word 0 of the first replayed link flit.
+Both are taken with zero lane skew, and the testbench sweeps the phases of
+the clocks against each other.
 
-Register ring
--------------
+A replay also drops the stale TX FIFO entries, at most four at one per
+lane_clk cycle. This runs in parallel with the replay request's crossing. At
+half rate the drain takes 16 ns, while the first replayed entry reaches the
+lane side no sooner than 19 ns after the decision (7 noc_clk cycles at the
+top and a synchronizer of 3 lane_clk cycles back), so the drain adds
+nothing. The latency runs
+check this with a full TX FIFO at half rate.
 
-The ring is 16 bits wide and runs from ``ring_in`` through the top's node and
-the partitions ``u_port0`` to ``u_port3`` to ``ring_out``. Each node
-registers every word, so a word takes one ring_clk cycle per node. A
-transaction is a header word followed by a data word on the next cycle.
-
-.. list-table:: Ring header word
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - [15:14]
-     - op: 0 read, 1 write, 2 read response, 3 write response
-   * - [13:11]
-     - hops: 0 addresses the next node
-   * - [10:8]
-     - reserved, passed on
-   * - [7:0]
-     - register address
-
-A node that receives a read or write with hops 0 executes it and passes on a
-response with the same header but for the op. A read response carries the
-register's value as its data word. A write response carries the written
-data. A node that receives a request with hops above 0 passes it on with hops
-less one. Responses pass unchanged. So hops 0 is the top's node and hops
-``N+1`` is port N. A request that no node takes leaves on ``ring_out`` with
-hops wrapped. A write to a read-only or unused address changes nothing, and a
-read of an unused address returns 0.
-
-.. list-table:: Port registers (hops N+1)
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Bits
-   * - 0x00
-     - CONTROL
-     - RW
-     - 0x0002
-     - [0] rate: 0 lane_clk_a (full), 1 lane_clk_b (half); [1] link enable
-   * - 0x01
-     - REPLAY_TIMER
-     - RW
-     - 0x0100
-     - replay timeout in lane_clk cycles; the hardware uses at least 32
-   * - 0x02
-     - STATUS
-     - RO
-     -
-     - [0] clock in use is b; [1] branch a enabled; [2] branch b enabled;
-       [3] link up; [4] all lanes locked; [5] deskew out of range;
-       [6] NoC restart handshake busy; [7] source a stopped; [8] source b
-       stopped
-   * - 0x03
-     - CRC_ERRORS
-     - RO
-     - 0
-     - flits with a bad CRC, wrapping
-   * - 0x04
-     - REPLAYS
-     - RO
-     - 0
-     - replays started, wrapping
-   * - 0x05
-     - RETRAINS
-     - RO
-     - 0
-     - trainings entered from the up state, wrapping
-   * - 0x07
-     - ID
-     - RO
-     - 0x4E50
-     - constant
-
-.. list-table:: Top registers (hops 0)
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Bits
-   * - 0x00
-     - ID
-     - RO
-     - 0x4E54
-     - constant
-   * - 0x01
-     - SCRATCH
-     - RW
-     - 0x0000
-     - no function
-   * - 0x02
-     - NOC_STATUS
-     - RO
-     -
-     - [3:0] link up of port 0 to 3; [7:4] port_rst of port 0 to 3;
-       [11:8] ingress overflow of port 0 to 3 (sticky until NoC reset)
-
-The counters count in the lane domain in Gray code and are sampled in
-ring_clk, so a read returns a value that the counter held within the last
-three ring_clk cycles. A read of STATUS and a change of the bit in the same
-cycle return the old or the new value.
-
-Rate switch
+Credit loop
 ~~~~~~~~~~~
 
-Software changes the rate in three steps: write CONTROL.rate, poll
-STATUS[0] until it shows the new source, and only then stop the old PLL. The
-link drops to training when the rate changes and comes back up by itself once
-the far end runs at the same rate. If the old source has already stopped, the
-switch releases it after 16 ring_clk cycles without an edge, and completes
-whether the stopped clock rests high or low.
+A VC has 32 receive slots at the far end, so it can move at most 32 flits per
+credit loop, from a credit granted to the upstream NoC until the far end's
+dequeue of that flit has come back as a new credit. Counted the same way as
+the budgets above, the loop is about 75 ns on chip at full rate.
+
+.. list-table:: Credit loop at full rate (estimate)
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - ns
+   * - ingress to word 0 out, near end
+     - 6 noc + 8 lane
+     - 22
+   * - word 1 in to egress, far end
+     - 5 lane + 8 noc
+     - 18
+   * - credit return, far end
+     - 2 noc + 7 lane
+     - 16
+   * - word 1 in to credit grant, near end
+     - 5 lane + 6 noc
+     - 16
+   * - on chip
+     - 22 noc + 25 lane
+     - 72
+
+With the testbench's link model, which adds a 25 ns channel each way, the
+loop is about 125 ns. One VC then carries at most 32 / 125 = 0.26 flit/ns,
+and full rate needs 0.75 flit/ns, so at least three VCs must be busy. Three
+VCs cover 96 flits, or 128 ns of full-rate traffic, which is just over the
+loop. Two VCs cover only 85 ns and reach about 65 Gb/s. At half rate the
+loop grows to about 172 ns and needs 64.5 flits in flight, so three VCs are
+needed there too. The workload run spreads its traffic over all eight VCs,
+and the three-VC run sits on this boundary.
+
+Replay window and timer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flit in the replay buffer still holds a credit. The far end dequeues
+a flit only after accepting it, and its ack leaves in the same header as the
+dequeue count or in an earlier one. So at most
+8 x 32 = 256 flits are ever waiting for an ack, half of the 512-flit window,
+and ingress never finds the replay buffer full.
+
+The replay timer must run longer than the round trip from sending a flit to
+receiving its ack. The ack is made in the far end's lane domain and leaves in
+its next header, so the round trip is about 22 lane_clk cycles on chip plus
+the channel both ways. With the testbench's 25 ns channel that is about 47
+cycles at full rate and 35 at half rate, well under the reset value of 256
+cycles (0x0100). For another channel, REPLAY_TIMER must be set above
+``22 + 2 * channel_ns / lane_period_ns`` cycles. These figures are estimates
+until the latency runs have measured the loop.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is about 135 um wide and 610 um tall (4.5:1). The four partitions,
+64 by 142 um each, are stacked along the east edge that faces the transceiver
+column, ``u_port0`` at the north. They stand 3 um in from the east edge, which
+leaves room for the top's lane-port buffers, and have 12 um routing channels
+between them. Each partition has its lane pins and lane clocks on its east
+edge, the ring in on its north and out on its south edge, and its NoC-side
+pins on its west edge. Partition pins are on M6.
+
+West of each partition lies its port's band of the top, about 67 um wide and
+in front of the partition. The NoC ports of port N leave the west edge in
+front of band N. The ring enters at the north edge and leaves at the south
+edge toward the next bridge, and ``noc_clk`` and ``noc_rst_n`` enter at the
+middle of the west edge.
+
+.. list-table:: One band, west to east
+   :header-rows: 1
+
+   * - Strip
+     - Width (um)
+     - Contents
+   * - port strip
+     - 3
+     - NoC port registers of port N
+   * - halo
+     - 2
+     - keep-out west of bank 0
+   * - replay bank 0
+     - 16.72
+     - ``fakeram_256x128``, MY, pins east
+   * - middle channel
+     - 12
+     - ingress, the side array, packer, retry and credits, with the halos of
+       both banks
+   * - replay bank 1
+     - 16.72
+     - ``fakeram_256x128``, R0, pins west
+   * - register files
+     - 8.36
+     - four ``fakeregfile_128x64`` in one column, MY, pins east
+   * - east channel
+     - 8
+     - RX write side, egress read side and the partition interface, with the
+       halo of the column
+   * - total
+     - 66.8
+     -
+
+Both replay banks face the middle channel, and the register files face the
+east channel. Bank 1 and the register files abut on their pinless sides. The
+register file column is 4 x 33.6 um plus three 2 um gaps, 140.4 um, which fits
+the 142 um partition that it faces. The banks are 84 um tall, so about 68 um
+of each band's height is free of macros beside them. Each SRAM input keeps
+room for about five hold buffers near its pin.
+
+The outline adds up as follows. Across, a 1 um margin for the NoC pins, the
+67 um band, the 64 um partition and the 3 um strip make 135 um. Down, 4 x 142
+um of partitions, 3 x 12 um of channels and 3 um at each end make 610 um.
+
+Utilization at each level is its own placed cells and SRAMs over the core area
+that it owns, which for the top is its core less the four partitions. Both
+levels start at 52%.
+
+Sizes
+~~~~~
+
+Every NoC flit carries 4 bits (VC and last) beyond the 128-bit SRAM word. The
+replay buffer keeps them in a 512 x 4 flop array, and ``rx_buffer`` needs only
+the last bit (the VC is given by the address), in a 256 x 1 array. That is
+2,304 side bits per port and 9,216 flops in the top, which the original
+estimate of 17,000 cells for the top did not count. With their row gating and
+read multiplexers (two 256-entry reads of 4 bits and one 256-entry read of 1
+bit per port and cycle), the top's own logic is planned at about 28,000
+cells. The first synthesis gives the measured figure, and the outline is
+corrected from it.
+
+.. list-table:: Area at 52% (the SRAM figures are from the fakeram LEF)
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - die, 135 x 610
+     - 82,350
+   * - four partitions, 4 x 64 x 142
+     - 36,352
+   * - top's own area
+     - 45,998
+   * - 8 replay banks, 16.72 x 84 each
+     - 11,236
+   * - 16 register files, 8.36 x 33.6 each
+     - 4,494
+   * - top cells allowed at 52% (0.52 x 45,998 less the SRAMs)
+     - 8,189
+   * - 9,216 side-bit flops as SDFHx1 (0.3645 each)
+     - 3,359
+   * - hold buffer room, 5 per SRAM input as BUFx2 (3,408 inputs)
+     - 1,242
+   * - left for the rest of the top's cells
+     - 3,588
+   * - partition cells allowed at 52% (0.52 x 9,088)
+     - 4,726
+
+The partition's allowance comes to 0.18 um2 per cell for 26,000 cells. The
+top's remainder comes to about 0.2 um2 per cell for the roughly 18,800 cells
+that are not side-bit flops. Both are plausible for ASAP7 logic with this
+share of flops, and the first synthesis will confirm or correct them.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The partitions route M1 to M6 and the top M1 to M7. The SRAMs block M1 to M4,
+and M5 and M7 run north-south, so all east-west buses that cross a macro run
+on M6 alone. The top keeps its M6 straps off the macros for this reason.
+
+.. list-table:: East-west nets over the register file column of one band
+   :header-rows: 1
+
+   * - Group
+     - Nets
+   * - TX FIFO write (valid, ready, count, 384 data, 9 VC, 3 last, seq, epoch)
+     - 412
+   * - replay request (epoch, seq, restart)
+     - 13
+   * - far end's ack and credits (``rx_ack``, ``rx_credit``)
+     - 58
+   * - ``rx_restart``, ``rx_epoch``, ``link_up``, ``port_rst``
+     - 5
+   * - egress to the west edge (valid, 128 data, VC, last, 8 credits)
+     - 141
+   * - total
+     - 629
+
+M6 has a 64 nm pitch, so the 140 um column offers about 2,190 tracks and the
+crossing takes 29% of them. The same nets also cross replay bank 1, whose
+84 um give about 1,310 tracks (48%), and part of the bus can go round the bank
+through the free height of the band. Over bank 0 only ingress and egress
+cross, 282 nets.
+
+A third of the M7 tracks over the whole die is kept free for the FPGA's long
+lines. Across 135 um, M7 (64 nm pitch) has about 2,110 tracks, of which about
+700 are kept and about 1,400 remain for the top's straps, the noc_clk trunk
+and its north-south signals.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 rails with M5 and M6 straps, and its supply
+pins are on M6. The top adds M7 straps over the whole die, outside the kept
+M7 tracks, and an M5 grid over the SRAMs that lands on their M4 pins. The
+supply is fed on M7, where the fabric's grid lands on the top's straps.
+
+The static IR drop limit of 3% per rail is split into 1.0% inside the
+partition and 2.0% at the top, because the two drops add at a partition's
+cells. At the 0.63 V corner this is 6.3 and 12.6 mV of 18.9 mV. The SRAMs are
+taken at 5 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_128x64``, 22
+mW per band and 88 mW (140 mA) for the die. The cells' power comes from the
+workload run's activity, and since the SRAM Liberty is typical only, all power
+and IR figures of the top are estimates.
+
+Clock trees
+-----------
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - Skew
+     - Port registers from the mean arrival
+   * - noc_clk
+     - at most 600 ps at the registers of both levels
+     - 80 ps per level, 100 ps across levels
+     - 50 ps
+   * - lane_clk
+     - at most 420 ps through the switch, in both modes
+     - 80 ps
+     - 100 ps full, 200 ps half
+   * - ring_clk
+     -
+     - 80 ps
+     - 250 ps
+
+The port register limit is 5% of the clock's period. The noc_clk tree starts
+at the middle of the west edge after the test mux and runs a buffered M7 trunk
+north and south. It is balanced with each partition's noc_clk latency, taken
+from the partition's timing view. The NoC ports run along the whole 610 um
+west edge and must stay within 50 ps, so the port strips get a separate tree
+target. The SRAM clock pins are connected to the register tree after the tree
+has been built, rather than on a separate macro tree.
+
+Each lane_clk tree starts at its partition's east edge. The lane clock pins
+go through the test muxes into the switch, and the tree is built from the
+switch output. The insertion and skew targets hold in full and half mode
+alike.
+
+The top reads one timing view per corner for each partition, and the lane
+clock's master differs by mode. The views are therefore written with both lane
+clocks live, and our flat timing across both levels judges each mode.
+
+Scan
+----
+
+SDFH scan flops are swapped in after the floorplan and stitched by location
+after the first global placement, one set of chains per clock root. No chain
+crosses a level, and none ends on a synchronizer's first stage. The clock
+switch's enable flops and the stopped-source release stay off the chains.
+Hold in shift mode across the trees of one level is repaired in the flow.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock roots
+     - Planned flops per chain
+   * - ``ncb_port``
+     - 8
+     - 0 to 4 lane_clk, 5 and 6 noc_clk, 7 ring_clk
+     - about 1,100 on noc_clk
+   * - ``ncb_top``
+     - 12
+     - 0 to 10 noc_clk, 11 ring_clk
+     - about 1,550 on noc_clk
+
+With four partitions this makes 44 chains and 44 scan ports each way. No chain
+may hold more than 2,000 flops. The partition's noc_clk side has about 2,200
+flops and the top's about 17,000, which sets the chain counts above. The
+actual lengths are reported by the scan check.

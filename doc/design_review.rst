@@ -1,0 +1,225 @@
+Rinkite-NCB design review
+=========================
+
+The design was checked before any RTL was written, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power structure, and the design's
+hazards. Each finding below comes with a failing case, and the specification
+was fixed for it. Rows 19 to 24 were found later, by working cases through the
+fixed specification in the same way.
+
+The last column names the testbench run, or the flow or sign-off run, that
+must show the fix. It says "planned" where that run does not exist yet. The
+RTL and the testbench are still being written, so no row has been closed by a
+run yet.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 3 34 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A NoC flit is 132 bits (data, VC, last) but an SRAM word and a register
+       file pair are 128 bits. A replay of ``E`` to ``E+2`` has no VC or last
+       bit for the rebuilt header, and egress has no last bit. The 2,304
+       missing bits per port, in flops with read muxes, do not fit the top's
+       estimate of 17,000 cells.
+     - serious
+     - Clock-gated side arrays of 512 x 4 and 256 x 1 bits per port. The top is
+       planned at about 28,000 cells, corrected by the first synthesis.
+     - workload and errors runs (the scoreboard checks VC and last of every
+       egress flit, replays included), cell count of the first synthesis
+   * - 2
+     - With one ingress entry and one NoC credit per VC, a VC drained in cycle
+       ``c`` refills only in ``c+5`` and misses the next build in ``c+4``. Each
+       VC then fills one slot every two link flits, and two VCs give 32 to 64
+       Gb/s instead of 96.
+     - serious
+     - Ingress writes straight into the replay buffer, which is also the send
+       queue. The NoC credits are the far end's 32 per VC, tunneled. No ingress
+       buffer per VC.
+     - workload run (payload rate), three-VC run
+   * - 3
+     - The nak-to-replay budget left out the synchronizer phase, the boundary
+       registers, two reads of one bank and the stale-entry drain. At half rate
+       with a full TX FIFO drained one entry per flit, the first replayed word
+       leaves after about 76 ns against a limit of 64 ns.
+     - serious
+     - Budget with the worst phase (31 and 55 ns). The replay request has a
+       separate synchronized path, the first replayed flit comes from one read
+       of both banks, stale entries are dropped one per lane_clk cycle and the
+       top flushes its stale stages.
+     - latency runs at full and half rate, with a full TX FIFO and swept clock
+       phases
+   * - 4
+     - Declaring all clocks asynchronous with ``set_clock_groups`` removes the
+       bound on all Gray pointers, credit counters and ring crossings. Nothing
+       bounds the skew between their bits, and the constrained check of
+       sign-off fails.
+     - serious
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
+       for each crossing family, each with a reason. A clock group only for
+       lane_clk_a and lane_clk_b behind the switch.
+     - sign-off constraint, exception and crossing checks in every mode, the
+       early sign-off run in CI
+   * - 5
+     - A lane reset alone cleared the RX FIFO, losing accepted and acknowledged
+       flits, and the credit counters, leaving a VC on 12 credits for ever. A
+       NoC reset alone restarted the sequence numbers while the far end
+       expected 700. Ingress dropped flits sent on credits already granted, so
+       a VC deadlocked.
+     - serious
+     - The link layer is reset only by ``noc_rst_n``. A lane reset clears the
+       physical layer and the link resumes by a replay. Ingress accepts on
+       granted credits while the link is down. A NoC reset restarts the far end
+       by a flag in the training markers.
+     - resets run (each reset alone in mid-traffic, together, first access
+       after each), random-start run, message model
+   * - 6
+     - The receiver treated a duplicate as a gap. A timer replay 10 flits after
+       a nak replay made the offsets alternate between 10 and 46 for ever, with
+       a replay every round trip and about 48 Gb/s of goodput.
+     - serious
+     - A flit behind the expected sequence is a duplicate and is dropped
+       without a nak. Naks are filtered after a replay. The timer restarts at
+       each replay and is set above the round trip.
+     - errors run (timer firing during a nak replay under load), message model
+   * - 7
+     - A one-word slip on one lane after training fails all following CRCs.
+       Markers are only sent in training, so nothing detects it, and the far
+       end's window fills.
+     - serious
+     - Eight consecutive CRC errors or four replays without ack progress mean
+       loss of lock. Both ends retrain and the link resumes by a replay.
+     - slip run
+   * - 8
+     - A switch away from a stopped PLL hangs. The b branch waits for the a
+       enable to fall, but that flop is clocked only by the dead lane_clk_a,
+       and the lane reset synchronizer is on the dead clock too.
+     - serious
+     - A source without an edge for 16 ring_clk cycles is released by an
+       asynchronous clear. STATUS shows the source in use, and the rate switch
+       is done in a stated order (write, poll, stop the PLL).
+     - rate-switch run, and a netlist simulation of switches in both directions
+       with the old source stopped before and during the switch (planned)
+   * - 9
+     - In shift mode the switch's flops on lane_clk_a and lane_clk_b had no
+       clock, so ``check_setup`` fails and they sit on no chain.
+     - serious
+     - Test muxes on lane_clk_a and lane_clk_b ahead of the switch. The
+       switch's enable flops stay off the chains.
+     - sign-off constraint check in shift at the partition
+   * - 10
+     - Separate test muxes at each level bypass the top's trunk in shift, so
+       paths from a partition to the top launch about 400 ps early. The SDFH D
+       hold arc has no SE condition, which gives about 1,900 real hold misses.
+     - minor
+     - One test mux per clock, at the top's roots of noc_clk and ring_clk.
+     - sign-off hold in shift at the top, flat timing in shift
+   * - 11
+     - Case analysis that holds the live ICG enable at 1 passes no edge in the
+       flow's timer, so the lane registers go untimed and unrepaired.
+     - minor
+     - Only the idle branch's enable is held, at 0. The flow times one merged
+       SDC with ``test_mode`` and ``scan_en`` free.
+     - CI placement run, which fails on an unconstrained endpoint
+   * - 12
+     - The platform's SRAM models write ``wd_in | mem[addr]``, so the 33rd flit
+       on a VC and the 513th sent flit read back corrupted. The register file's
+       model has single-port pins, unlike its LEF and Liberty.
+     - serious (verification)
+     - Behavioral models of our own with the Liberty pin names, plain overwrite
+       and the stated mask polarity.
+     - workload run (more than 512 flits per port), and an SRAM wrapper test
+       that writes one address twice and reads during a write (planned)
+   * - 13
+     - The top does not fit. 36,804 um2 of top area less 15,730 um2 of macros
+       leaves 3,408 um2 at 52% for 17,000 cells and 9,216 side-bit flops. The
+       band (56.8 um) is wider than the 56 um left west of a partition.
+     - serious
+     - First floorplan of about 135 by 610 um with 67 um bands. The outline is
+       set from the first synthesis and fixed at RTL freeze.
+     - floorplan check in CI (utilization, channels, halos)
+   * - 14
+     - The macros block M1 to M4 and M5 and M7 run north-south, so every
+       east-west bus over the banks runs on M6 alone (about 630 nets over the
+       register file column).
+     - minor
+     - M6 is the crossing layer, and the top keeps its M6 straps off the
+       macros.
+     - congestion map of the top's global route
+   * - 15
+     - The partition's one noc_clk chain holds about 2,200 flops and each of
+       the top's five chains about 3,400, over the cap of 2,000.
+     - minor
+     - Eight chains per partition and twelve at the top, 44 scan ports.
+     - scan check in CI (chain lengths), shift simulation
+   * - 16
+     - Port registers must lie within 5% of the period of their clock's mean
+       arrival (50 ps at noc_clk), tighter than the 80 and 100 ps skew targets,
+       along a 610 um west edge.
+     - minor
+     - The port strips get a separate tree target.
+     - sign-off clock checks (port skew)
+   * - 17
+     - The credit loop counted only the stages on chip. With a real channel,
+       two VCs (64 credits, 85 ns at 0.75 flit/ns) cannot fill the link.
+     - minor
+     - The specification derives the VCs needed for full rate from the loop
+       with a 25 ns channel each way.
+     - three-VC run
+   * - 18
+     - The top reads one Liberty view per corner for each partition, while the
+       master of the lane clock differs by mode.
+     - minor
+     - Views are written with both lane clocks live, and our flat timing judges
+       each mode across the levels.
+     - flat timing per mode and corner
+   * - 19
+     - NoC data equal to a lane's alignment marker took the link down, and it
+       did not come back up.
+     - serious
+     - A marker is a separate header kind and is honored only in a framed flit
+       with a good CRC.
+     - errors run with payloads equal to each lane's marker (planned)
+   * - 20
+     - A rate switch hung when the stopped PLL rested high, because the ICG's
+       latch held its enable at 1.
+     - serious
+     - An AND gate after each ICG, closed by the release before the other
+       branch is enabled.
+     - rate-switch run with the stopped clock resting high and low, and the
+       netlist simulation of switches (planned)
+   * - 21
+     - A NoC reset while lane_clk was stopped delivered old flits, because the
+       lane-side FIFO pointer had not been cleared.
+     - serious
+     - The NoC reset handshake holds the port's noc side in reset until the
+       lane side has cleared and acknowledged.
+     - resets run (NoC reset with the lane clock stopped)
+   * - 22
+     - After a NoC reset, the restarted end overfilled the far end's receive
+       buffer.
+     - serious
+     - The far end's markers carry its free slots, latched when its dequeue
+       counts restart, and the restarted end grants only those.
+     - resets run (NoC reset of one end while the far end's receive buffer
+       holds flits), message model
+   * - 23
+     - At half rate a NoC reset could send a valid header with false credits.
+     - serious
+     - The lane side stops sending headers before the noc-side counters are
+       cleared, by the same handshake.
+     - resets run at half rate
+   * - 24
+     - Once the sequence numbers had moved far past the last replay, the nak
+       filter ignored valid naks, and only the replay timer recovered.
+     - serious
+     - The filter is set at each replay and cleared by the first ack beyond its
+       start, so it does not compare against an old replay start.
+     - errors run (errors spread over more than 512 flits after a replay),
+       message model

@@ -1,0 +1,230 @@
+Rinkite-NCB integration notes
+=============================
+
+Our mid-size FPGA has two Rinkite-NCB bridges, one beside each transceiver
+column. Each is one hard block, ``ncb_top``, with its four ``ncb_port``
+partitions already placed inside it. It is placed with its long east edge
+facing the transceiver column and its west edge facing the NoC, and bridges
+are chained on the register ring from the north edge of one to the south edge
+of the next. The ports and registers are given in the *Rinkite-NCB interface*
+document.
+
+Hand-off views
+--------------
+
+``make handoff`` builds all views of both levels from the routed layouts and
+writes them under ``build/handoff/ncb_top/`` and ``build/handoff/ncb_port/``.
+The partition's views have the same names with ``ncb_port`` in place of
+``ncb_top``. None of them is kept in the repository.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``ncb_top.gds``
+     - merged with the four partitions. The SRAMs are empty cells of their
+       LEF size, because the PDK has no layout for them.
+   * - LEF
+     - ``ncb_top.lef``
+     - pins, supply straps on M7, obstructions on M1 to M7 including the
+       kept M7 tracks
+   * - Liberty
+     - ``ncb_top_slow.lib``, ``ncb_top_fast.lib``
+     - written with both lane clocks live
+   * - netlist
+     - ``ncb_top.v``
+     - routed Verilog, partitions as their own modules
+   * - SPEF
+     - ``ncb_top_slow.spef``, ``ncb_top_fast.spef``
+     - top level, with each partition's SPEF beside it
+   * - SDC
+     - ``ncb_top_full.sdc``, ``ncb_top_half.sdc``, ``ncb_top_shift.sdc``
+     - one per mode
+   * - black box
+     - ``ncb_top_bb.v``
+     - the ports of ``ncb_top`` with no logic
+
+The SRAMs have typical-only Liberty views (``fakeram_256x128`` and
+``fakeregfile_128x64``), so all timing and power figures of the top that pass
+through an SRAM are estimates until real memory views replace them. The
+figures themselves are given by the sign-off runs of both levels.
+
+For a system simulation, the black box is used with the LEF and Liberty
+views, and the RTL (``rtl/``) with its SRAM models is used wherever the
+bridge's behavior matters.
+
+Pins
+----
+
+.. list-table:: Pin edges (N is 0 to 3)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``pN_noc_in_*`` and ``pN_noc_out_*`` in front of band N, and
+       ``noc_clk`` and ``noc_rst_n`` at the middle
+   * - east
+     - ``pN_lane_clk_a``, ``pN_lane_clk_b``, ``pN_lane_rst_n``,
+       ``pN_lane_rx_data``, ``pN_lane_tx_data`` in front of partition N
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``
+   * - south
+     - ``ring_out_valid``, ``ring_out_data``, ``scan_out``
+
+Port 0 is at the north end. With the planned outline of 135 by 610 um, the
+lane pins of each port lie within the 142 um of its partition, measured up
+from the south edge of the die:
+
+.. list-table:: Planned east-edge ranges
+   :header-rows: 1
+
+   * - Port
+     - From (um)
+     - To (um)
+   * - 0
+     - 465
+     - 607
+   * - 1
+     - 311
+     - 453
+   * - 2
+     - 157
+     - 299
+   * - 3
+     - 3
+     - 145
+
+Transceiver pin order
+~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``k`` of a port carries bits ``[64k+63:64k]`` of ``pN_lane_rx_data``
+and ``pN_lane_tx_data``. Within a port's range, from north to south, the east
+edge holds:
+
+#. lane 0: ``rx[0]`` to ``rx[63]``, then ``tx[0]`` to ``tx[63]``
+#. lane 1: ``rx[64]`` to ``rx[127]``, then ``tx[64]`` to ``tx[127]``
+#. ``pN_lane_clk_a``, ``pN_lane_clk_b``, ``pN_lane_rst_n``
+#. lane 2: ``rx[128]`` to ``rx[191]``, then ``tx[128]`` to ``tx[191]``
+#. lane 3: ``rx[192]`` to ``rx[255]``, then ``tx[192]`` to ``tx[255]``
+
+The lane clocks sit at the middle of the range because each lane_clk tree
+starts there. The exact positions and the pin layer are in the LEF.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks to supply
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Source
+     - Insertion inside the block
+   * - ``noc_clk``
+     - 1.0 GHz
+     - fabric NoC PLL
+     - at most 600 ps
+   * - ``pN_lane_clk_a``
+     - 500 MHz
+     - quad LC PLL of port N
+     - at most 420 ps to lane registers
+   * - ``pN_lane_clk_b``
+     - 250 MHz
+     - quad ring PLL of port N
+     - at most 420 ps to lane registers
+   * - ``ring_clk``
+     - 200 MHz
+     - register ring
+     -
+   * - ``scan_clk``
+     - 100 MHz
+     - tester, scan only
+     -
+
+The insertion figures are the block's clock tree limits, and the measured
+values come from the sign-off runs. The clocks need no phase relation to each
+other. Only one lane source per port needs to run, the one that CONTROL.rate
+selects.
+
+``noc_rst_n``, ``ring_rst_n`` and each ``pN_lane_rst_n`` are low active and
+may be driven asynchronously, in any order. Their minimum lengths are given
+in the *Rinkite-NCB specification*, section Resets. The downstream NoC must
+grant its egress credits on ``pN_noc_out_credit`` only after the bridge's NoC
+reset has ended, as given in the *Rinkite-NCB interface*, section Ports during
+and after reset, because credits sent earlier are not counted.
+
+Power
+-----
+
+The block's supplies are VDD and VSS. Its supply pins are the top's M7 straps,
+which run north-south over the whole die outside the kept M7 tracks. The
+fabric's grid lands on these straps from above, and the block is fed wherever
+the two cross. The partitions are fed from the top's grid and have no separate
+supply pins at chip level. The block's limit for static IR drop is 3% per
+rail, judged with each M7 strap fed along its length. The SRAM power
+assumed there is given in the *Rinkite-NCB specification*, section Power
+grid.
+
+Fabric tracks on M7
+-------------------
+
+A third of the M7 tracks over the whole block, about 700 of 2,110, is left
+free for the fabric's long lines. These tracks are drawn as M7 obstructions
+in the LEF, with no wire, strap or pin of the block in them. The block has
+nothing on M8 or above.
+
+Rate switch
+-----------
+
+A port's lane rate is changed over the register ring, in three steps, and both
+ends of the link must make the same change:
+
+#. Write CONTROL (address 0x00 at hops N+1) with the new rate in bit 0 and
+   link enable in bit 1 kept at 1.
+#. Read STATUS (address 0x02) until bit 0 shows the new source.
+#. Only then stop the PLL of the old source.
+
+For example, port 2 goes to half rate with the header word 0x5800 (write,
+hops 3, address 0x00) followed by the data word 0x0003, and is polled with
+the header word 0x1802 (read, hops 3, address 0x02). The link drops to
+training at the switch and comes back up by itself once the far end runs at
+the same rate. A ring reset sets all ports back to full rate. After a
+change of channel, REPLAY_TIMER must be set above the round trip, as derived
+in the *Rinkite-NCB specification*, section Replay window and timer.
+
+Scan
+----
+
+Scan needs ``test_mode`` at 1 for the whole test, which puts ``scan_clk`` on
+all clock roots, and ``scan_en`` at 1 while shifting. Outside test both are
+held at 0.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Level
+     - Clock root
+   * - 0 to 10
+     - ``ncb_top``
+     - noc_clk
+   * - 11
+     - ``ncb_top``
+     - ring_clk
+   * - ``12+8N`` to ``16+8N``
+     - ``u_portN``
+     - lane_clk
+   * - ``17+8N``, ``18+8N``
+     - ``u_portN``
+     - noc_clk
+   * - ``19+8N``
+     - ``u_portN``
+     - ring_clk
+
+The length of each chain will be given by the scan check, which has not been
+run yet.
