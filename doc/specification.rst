@@ -96,10 +96,12 @@ behavioral models of our own with the Liberty pin names and plain overwrite,
 because the platform's models OR new data into the old word and the
 register file's model has other ports than its LEF.
 
-The partition is planned at about 26,000 cells with ``DESKEW_DEPTH = 4``.
-The depth may be set from 2 to 6 after the first synthesis, which changes the
-skew that can be removed but not the throughput. The top's own logic is
-planned at about 28,000 cells (see `Sizes`_).
+The partition was planned at about 26,000 cells with ``DESKEW_DEPTH = 4``,
+with the depth to be set from 2 to 6 after the first synthesis, nearest
+26,000. The first synthesis gave 29,427 cells at depth 2 and 30,673 at depth
+4, so ``DESKEW_DEPTH`` is 2. That changes the skew that can be removed but not
+the throughput. The top's own logic was planned at about 28,000 cells and
+synthesized to about 45,900 (see `Sizes`_).
 
 The ports of both levels, the register ring and all registers are given in
 the *Rinkite-NCB interface* document.
@@ -230,8 +232,8 @@ deskew unit delays each lane by the number of words that it leads the latest
 lane, so that the four markers leave the deskew unit in the same cycle. The
 skew that can be removed is ``DESKEW_DEPTH - 1`` words, and at most 3 words,
 because markers repeat every eight words and a skew of four words can't be
-told from one of the other sign (3 words at the planned depth of 4, which is
-6 ns at full rate and 12 ns at half rate). A larger skew keeps the port in
+told from one of the other sign. At the chosen depth of 2 that is one word,
+which is 2 ns at full rate and 4 ns at half rate. A larger skew keeps the port in
 training and is shown in its status register.
 The marker word leaving the deskew unit is word 0 of a flit, and framing
 alternates word 0 and word 1 from there.
@@ -736,9 +738,14 @@ the last bit (the VC is given by the address), in a 256 x 1 array. That is
 2,304 side bits per port and 9,216 flops in the top, which the original
 estimate of 17,000 cells for the top did not count. With their row gating and
 read multiplexers (two 256-entry reads of 4 bits and one 256-entry read of 1
-bit per port and cycle), the top's own logic is planned at about 28,000
-cells. The first synthesis gives the measured figure, and the outline is
-corrected from it.
+bit per port and cycle), the top's own logic was planned at about 28,000
+cells. The first synthesis gave 45,942 cells, of which 15,875 are flops and
+3,096 are clock gates (one per side-array row). About 7,000 are inverters,
+because the kit's flops have only an inverted output and synthesis keeps
+register polarity for the scan swap and the equivalence check. The size
+check allows 1.5 times the specification's 34,000 cells, so the top passes
+it with little room. The outline was corrected from these figures (see
+Floorplan).
 
 .. list-table:: Area at 52% (the SRAM figures are from the fakeram LEF)
    :header-rows: 1

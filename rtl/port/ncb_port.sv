@@ -1,6 +1,6 @@
 // Rinkite-NCB port partition
 module ncb_port #(
-  parameter int DESKEW_DEPTH = 4
+  parameter int DESKEW_DEPTH = 2
 ) (
   input  logic         lane_clk_a,
   input  logic         lane_clk_b,
