@@ -1,0 +1,61 @@
+# ncb_top settings by stage
+
+export DESIGN_NAME := ncb_top
+
+# synthesis
+# The partition is a black box here. Its views come from its own placed
+# database (BLOCK_*), and synthesis does not wait for them.
+export RTL_FILES := $(sort $(wildcard rtl/common/*_pkg.sv)) \
+                    $(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/port/*.sv rtl/sram/*.sv rtl/top/*.sv)))
+export RTL_INCLUDE_DIRS := $(wildcard rtl/include)
+export RTL_PARAMETERS :=
+export RTL_BLACKBOXES := ncb_port
+export MACRO_LEF_FILES := $(SRAM_LEF_FILES)
+export MACRO_LIB_FILES := $(SRAM_LIB_FILES)
+export BLOCK_LEF_FILES := build/ncb_port/abstract/ncb_port.lef
+export BLOCK_LIB_FILES := build/ncb_port/abstract/ncb_port_slow.lib
+
+# floorplan
+# Widths across one band, west to east, and the spaces around the partitions.
+# The two logic channels are scaled together from the synthesized area.
+export CORE_UTILIZATION := 52
+export CORE_MARGIN := 1.08
+export EDGE_SPACE := 3.0
+export PARTITION_CHANNEL := 12.0
+export PORT_STRIP := 3.0
+export MACRO_HALO := 2.0
+export BANK_CHANNEL := 12.0
+export PARTITION_CHANNEL_WEST := 8.0
+export M7_BLOCKAGE := 3.072 1.024 2.048
+export PIN_LAYER_HORIZONTAL := M6
+export PIN_LAYER_VERTICAL := M5
+export PINS_NORTH := ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in*
+export PINS_SOUTH := ring_out_* scan_out*
+LEVEL_FLOORPLAN_VARS := EDGE_SPACE PARTITION_CHANNEL PORT_STRIP MACRO_HALO BANK_CHANNEL \
+                        PARTITION_CHANNEL_WEST M7_BLOCKAGE
+
+# power grid
+# M7 straps: width, pitch and offset from the core edge. The pitch is four of
+# the fabric's 3.072 um M7 periods.
+export POWER_PIN_LAYER := M7
+export STRAP_M5 := 0.12 5.4 0.3
+export STRAP_M6 := 0.288 5.4 0.513
+export STRAP_M7 := 0.544 12.288 0.3
+LEVEL_PDN_VARS := STRAP_M7
+
+# routing layers
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# placement
+export PLACE_DENSITY := 0.62
+
+# scan
+export SCAN_CHAINS := noc:11 ring:1
+export SCAN_CLOCK_ROOTS := noc:noc_clk ring:ring_clk
+export SCAN_EXCLUDE :=
+export SCAN_SYNC_FIRST := *.stage1*
+
+# equivalence
+export EQUIV_CLOCKS := noc_clk ring_clk scan_clk p0_lane_clk_a p0_lane_clk_b p1_lane_clk_a p1_lane_clk_b \
+                      p2_lane_clk_a p2_lane_clk_b p3_lane_clk_a p3_lane_clk_b

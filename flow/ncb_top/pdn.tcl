@@ -1,0 +1,47 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+load_checkpoint 3_scan_swap
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+lassign $::env(STRAP_M5) m5_width m5_pitch m5_offset
+lassign $::env(STRAP_M6) m6_width m6_pitch m6_offset
+lassign $::env(STRAP_M7) m7_width m7_pitch m7_offset
+
+# standard cells
+# The M7 straps are the top's supply pins. Their pitch is a whole number of
+# the fabric's M7 periods, so that each pair falls between two blocked stripes.
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(POWER_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.3 -pitch $m7_pitch -offset $m7_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs
+# The core grid's M5 straps cross the SRAMs' M4 supply pins. An SRAM grid that
+# owns M6 but draws no strap there keeps the core's M6 straps off the SRAMs,
+# so that the east-west buses have M6 to themselves over them.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE \
+  -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid sram -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset \
+  -number_of_straps 0
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# partitions
+# The core's M7 straps cross the partitions and land on their M6 straps,
+# which are their supply pins.
+define_pdn_grid -name partition -macro -cells ncb_port -voltage_domains CORE -halo 0
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+save_checkpoint 4_pdn
