@@ -376,6 +376,16 @@ the first rising edge of a domain's clock after its reset pin rises as edge 1.
 The reset synchronizer lets its domain run from edge 4 or 5, depending on the
 phase of the pin against the clock. So a transfer sampled at edge 3 or earlier
 is discarded, one at edge 5 or later is taken, and one at edge 4 may be either.
+Going into reset takes as long: outputs reach the state in the table below by
+the fourth rising edge after the reset pin falls (three synchronizer stages
+and the output register).
+
+A port's TX lanes are cut wherever they stand when its physical layer is
+reset (a lane reset, CONTROL.link enable cleared, or a rate switch). They
+send 0 from then on, so the last flit may be cut short and the far end counts
+it in CRC_ERRORS. Every other change of state, including the NoC reset
+handshake and a ring reset, takes effect at a flit boundary, so the far end
+sees only whole flits with good CRCs.
 
 .. list-table:: Ports in reset
    :header-rows: 1
