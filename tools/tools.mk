@@ -19,6 +19,7 @@ run_pnr = $(call pnr_command,$(1)) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 SIM := $(SIM_TOOL) sim
 SIM_FLAGS := --seed 1
 SIM_VERILATE := $(SIM_TOOL) verilate
+run_bench = tools/bench.sh
 
 # equivalence of the stitched netlist, which the flow writes to
 # build/LEVEL/equiv/in/net.v, against the RTL
