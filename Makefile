@@ -4,7 +4,7 @@ include tools/tools.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1)
 
-.PHONY: all synth-port place-port abstract-port picture-port synth-top place-top picture-top \
+.PHONY: all bench synth-port place-port abstract-port picture-port synth-top place-top picture-top \
         ci ci-flow model clean-port clean-top
 
 all: place-top
@@ -39,6 +39,10 @@ ci: ci-flow
 
 ci-flow:
 	@$(call LEVEL_MAKE,ncb_port) --keep-going ci
+
+# testbench on the RTL, every run or those whose plusargs contain RUN
+bench:
+	$(run_bench) build/bench/sim $(RUN)
 
 # protocol models
 model:
