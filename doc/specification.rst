@@ -286,7 +286,9 @@ Retry decisions
 
 All retry decisions are made in the lane domain of the partition (``rx_link``).
 It keeps the last ack received ``A`` and the sequence ``N`` after the last slot
-sent.
+sent. An ack moves ``A`` only when it lies beyond ``A``, so a stale ack, or
+the ack 0 of a restarted far end before the restart is applied, never moves
+it back.
 
 - A nak is acted on unless the nak filter is set. Acting on a nak, or on the
   replay timer, starts a replay from ``A``.
@@ -305,7 +307,11 @@ and sets ``N = E``. The TX side then drops every TX FIFO entry of an older
 epoch at one entry per lane_clk cycle, sending idle flits meanwhile. The new
 epoch and ``E`` reach the top on their own synchronized path (the replay
 request), with ``E`` held stable. The top rewinds its send pointer to ``E``,
-flushes its own stale stages and writes the replayed flits with the new epoch.
+or to its own ack pointer where that lies beyond ``E``, flushes its own stale
+stages and writes the replayed flits with the new epoch. The ack pointer can
+pass ``E`` because acks reach the top through the RX FIFO, which can be faster
+than the replay request. For the same reason, an ack that passes the top's
+send pointer moves the send pointer up to it.
 The first replayed link flit carries flits ``E`` and ``E+1`` from one read of
 both replay banks.
 
@@ -320,7 +326,11 @@ lanes are locked, deskewed and framed and it has received two good marker
 flits. It goes up when it is ready, at least one of its own markers has
 carried ready, and it receives a good marker with ready set (with
 restart_seen set too if its own restart flag is set). A marker with ready set
-that arrives while up is ignored. The rule on its own markers avoids a
+that arrives while up is ignored until the first good data or idle flit has
+arrived, because the far end may still be finishing its training. After
+that, any good marker drops the link to training, so an end whose ready
+markers were all lost can't stay up alone while the far end trains for
+ever. The rule on its own markers avoids a
 livelock: without it, an end could go up on the far end's marker without
 ever having told the far end that it was ready, and the far end's lanes
 would then lose lock on the missing markers.
@@ -339,9 +349,13 @@ NoC restart
 
 A NoC reset restarts the near end's link layer. After it, the near end sends
 markers with restart set until it is up again. The far end applies a restart
-once in a training, at the first good marker with restart set: it sets its
-expected sequence to 0, latches its free receive slots (below) and restarts its
-dequeue counts at 0, and sets restart_seen in its own markers.
+once, at the first good marker with restart set that arrives while it trains:
+it sets its expected sequence to 0, latches its free receive slots (below),
+restarts its dequeue counts at 0, and sets restart_seen in its own markers.
+It then ignores the restart flag until it has seen a good marker with restart
+clear, or a good data or idle flit. Restart markers sent before the link went
+up can still be on the wire in the next training, and applying them a second
+time would lose flits that were already accepted.
 
 When a training in which either end restarted ends, the lane domain writes a
 restart entry into the RX FIFO. It carries the far end's free slots, taken
@@ -354,10 +368,17 @@ A restart loses the flits that the far end had accepted from its NoC and not
 yet had acknowledged, and the flits in the restarting end's own buffers.
 Flits that the far end had acknowledged are delivered.
 
-Free receive slots are computed in the lane domain per VC as
-``32 - (received - base)``, where ``received`` counts flits accepted on the VC
-and ``base`` is the synchronized dequeue count at the last restart. The
-credit field of every header is ``dequeued - base``.
+Free receive slots are latched in the lane domain per VC when a far restart
+is applied: first ``base`` takes the synchronized dequeue count, then the free
+slots are ``32 - (received - base)``, where ``received`` counts flits accepted
+on the VC. Markers carry the latched value. A port that restarted itself
+latches 32. The credit field of every header is ``dequeued - base``.
+
+The protocol models assume, and the testbench checks, that a training lasts
+far longer than the few cycles in which the top takes a replay request or a
+restart entry, so restart entries never pile up in the RX FIFO, and that a
+NoC reset lasts longer than a flit's flight over the channel and back, so no
+flit from before the reset is taken after it.
 
 Credits
 ~~~~~~~
