@@ -46,6 +46,7 @@ module port_engine (
 );
 
   logic         rst;
+  logic         port_reset;
   logic [7:0]   credit_held;
   logic [7:0]   spend;
   logic [9:0]   ack_seq;
@@ -81,9 +82,14 @@ module port_engine (
   logic         egress_last;
 
   // engine reset
+  // The NoC reset also acts without the register, so that the NoC outputs are
+  // low by the fourth edge after noc_rst_n falls (three synchronizer stages
+  // and the output register).
   always_ff @(posedge clk) begin
-    rst <= noc_reset | port_rst;
+    port_reset <= noc_reset | port_rst;
   end
+
+  assign rst = noc_reset | port_reset;
 
   noc_ingress u_ingress (
     .clk         (clk),

@@ -2,7 +2,8 @@
 // Each ingress flit is held in a one-entry queue of its bank and written in the
 // next cycle in which the packer does not read that bank, at the latest one
 // cycle later. The VC and last bits of every flit sit beside the banks in
-// clock-gated flops, written one cycle after ingress.
+// clock-gated flops, one row per pair of flits, written one cycle after the
+// odd flit of the pair has entered.
 module replay_buffer (
   input  logic         clk,
   input  logic         rst,
@@ -44,6 +45,9 @@ module replay_buffer (
   logic             side_write_valid;
   logic [8:0]       side_write_seq;
   logic [3:0]       side_write_bits;
+  logic             even_waiting;
+  logic [7:0]       even_row;
+  logic [3:0]       even_bits;
   logic [255:0][3:0] side_bank0;
   logic [255:0][3:0] side_bank1;
 
@@ -115,31 +119,38 @@ module replay_buffer (
     side_write_bits <= {write_vc, write_last};
   end
 
+  // Sequence numbers are handed out in order from an even one, so an even
+  // flit waits here for its odd partner and both are written into one row
+  // under one clock gate. Reads of the waiting flit take it from here.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      even_waiting <= 1'b0;
+    end else if (side_write_valid) begin
+      even_waiting <= ~side_write_seq[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_write_valid && !side_write_seq[0]) begin
+      even_row <= side_write_seq[8:1];
+      even_bits <= side_write_bits;
+    end
+  end
+
   for (genvar entry = 0; entry < 256; entry++) begin : g_side
-    logic       clock0;
-    logic       clock1;
+    logic       row_clock;
     logic [3:0] bits0;
     logic [3:0] bits1;
 
-    clock_gate u_clock_gate0 (
-      .clk        (clk),
-      .enable     (side_write_valid & (side_write_seq == {entry[7:0], 1'b0})),
-      .test_enable(scan_enable),
-      .gated_clk  (clock0)
-    );
-
-    clock_gate u_clock_gate1 (
+    clock_gate u_clock_gate (
       .clk        (clk),
       .enable     (side_write_valid & (side_write_seq == {entry[7:0], 1'b1})),
       .test_enable(scan_enable),
-      .gated_clk  (clock1)
+      .gated_clk  (row_clock)
     );
 
-    always_ff @(posedge clock0) begin
-      bits0 <= side_write_bits;
-    end
-
-    always_ff @(posedge clock1) begin
+    always_ff @(posedge row_clock) begin
+      bits0 <= even_bits;
       bits1 <= side_write_bits;
     end
 
@@ -157,7 +168,7 @@ module replay_buffer (
     end
   end
 
-  assign read_side0 = side_bank0[land_address0];
+  assign read_side0 = (even_waiting && land_address0 == even_row) ? even_bits : side_bank0[land_address0];
   assign read_side1 = side_bank1[land_address1];
 
 endmodule

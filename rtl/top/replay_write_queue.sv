@@ -16,8 +16,9 @@ module replay_write_queue (
   output logic [127:0] head_data
 );
 
-  logic waited;
-  logic load_clock;
+  logic         waited;
+  logic         load_clock;
+  logic [127:0] head_data_inverted;
 
   // Consecutive flits alternate banks, so the next push to this bank comes two
   // cycles after the last one at the earliest. A held flit may therefore give
@@ -46,9 +47,14 @@ module replay_write_queue (
     .gated_clk  (load_clock)
   );
 
+  // The data is held inverted. The kit's flops have only an inverted output,
+  // so this takes the inverter off both the ingress register and the SRAM
+  // input for every bit.
   always_ff @(posedge load_clock) begin
     head_seq <= push_seq;
-    head_data <= push_data;
+    head_data_inverted <= ~push_data;
   end
+
+  assign head_data = ~head_data_inverted;
 
 endmodule

@@ -60,9 +60,26 @@ module rx_buffer (
   logic [255:0] side_last;
 
   // slot sequencing
-  assign slot_vc = rx_vc[3*slot +: 3];
-  assign slot_data = rx_data[128*slot +: 128];
-  assign slot_last = rx_last[slot];
+  always_comb begin
+    case (slot)
+      2'd1: begin
+        slot_vc = rx_vc[5:3];
+        slot_data = rx_data[255:128];
+        slot_last = rx_last[1];
+      end
+      2'd2: begin
+        slot_vc = rx_vc[8:6];
+        slot_data = rx_data[383:256];
+        slot_last = rx_last[2];
+      end
+      default: begin
+        slot_vc = rx_vc[2:0];
+        slot_data = rx_data[127:0];
+        slot_last = rx_last[0];
+      end
+    endcase
+  end
+
   assign slot_take = ~rst & rx_valid & ~rx_restart & (slot < rx_count);
   assign last_slot = rx_restart | (rx_count == 2'd0) | (slot == rx_count - 2'd1);
   assign pop = ~rst & rx_valid & last_slot;
