@@ -15,6 +15,7 @@ module link_packer (
   input  logic         hold,
   input  logic [1:0]   epoch,
   input  logic [9:0]   written_seq,
+  input  logic [9:0]   ack_seq,
 
   output logic [1:0]   read_enable,
   output logic [7:0]   read_address0,
@@ -104,7 +105,15 @@ module link_packer (
   assign step_second = step_first & (step_left != 2'd1) & ~read_blocked[step_next_seq[0]];
   assign step_count = step_second ? 2'd2 : 2'd1;
 
-  assign build_start = ~build_active & ~land_valid & entry_free & (build_size != 2'd0) & ~hold & ~flush & step_first;
+  // An ack that passes the read pointer moves it up, because the flits
+  // behind the ack are free and may already be overwritten by ingress.
+  logic [9:0] ack_lead;
+  logic       ack_ahead;
+
+  assign ack_lead = ack_seq - read_seq;
+  assign ack_ahead = ~build_active & ~land_valid & (ack_lead != 10'd0) & (ack_lead < 10'd512);
+
+  assign build_start = ~build_active & ~land_valid & entry_free & (build_size != 2'd0) & ~hold & ~flush & step_first & ~ack_ahead;
   assign read_go = (build_active & ~flush & step_first) | build_start;
 
   // bank reads
@@ -132,6 +141,8 @@ module link_packer (
     end else if (rewind) begin
       read_seq <= rewind_seq;
       after_rewind <= 1'b1;
+    end else if (ack_ahead) begin
+      read_seq <= ack_seq;
     end else if (build_start) begin
       read_seq <= read_seq + {8'd0, build_size};
       after_rewind <= 1'b0;

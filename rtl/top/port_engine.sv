@@ -174,6 +174,7 @@ module port_engine (
     .hold         (hold),
     .epoch        (epoch),
     .written_seq  (written_seq),
+    .ack_seq      (ack_seq),
     .read_enable  (read_enable),
     .read_address0(read_address0),
     .read_address1(read_address1),

@@ -24,8 +24,16 @@ module retry_exec (
   logic [9:0] ack_advance;
   logic [9:0] ack_limit;
 
+  // Acks come through the RX FIFO and can pass the request's E, whose flits
+  // may then already be overwritten, so the rewind starts at the later one.
+  logic [9:0] ack_lead;
+  logic       ack_beyond;
+
+  assign ack_lead = ack_seq - replay_seq;
+  assign ack_beyond = (ack_lead != 10'd0) & (ack_lead < 10'd512);
+
   assign rewind = ~rst & (replay_epoch != epoch);
-  assign rewind_seq = replay_seq;
+  assign rewind_seq = ack_beyond ? ack_seq : replay_seq;
   assign restart = ~rst & entry_valid & entry_restart;
 
   // epoch and restart hold
