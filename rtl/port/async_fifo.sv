@@ -153,26 +153,42 @@ module async_fifo #(
     assign read_gray_next    = read_pointer_next ^ (read_pointer_next >> 1);
     assign more_after_pop    = read_gray_next != write_gray_seen;
 
-    always_ff @(posedge read_clk) begin
+    // Read state after a pop and after none
+    // Both are built from flops alone and the pop picks one at the end, so
+    // that read_pop, a late input from the top, passes few gates to a flop.
+    logic [2:0] pointer_if_pop;
+    logic [2:0] pointer_if_hold;
+    logic [2:0] gray_if_pop;
+    logic [2:0] gray_if_hold;
+    logic [3:0] select_if_pop;
+    logic [3:0] select_if_hold;
+    logic       valid_if_pop;
+    logic       valid_if_hold;
+
+    always_comb begin
+      pointer_if_pop  = read_pointer_next;
+      pointer_if_hold = read_pointer;
+      gray_if_pop     = read_gray_next;
+      gray_if_hold    = read_gray;
+      select_if_pop   = {read_select[2:0], read_select[3]};
+      select_if_hold  = read_select;
       if (read_clear) begin
-        read_pointer <= '0;
-        read_gray    <= '0;
-        read_select  <= 4'b0001;
-      end else if (load) begin
-        read_pointer <= read_pointer_next;
-        read_gray    <= read_gray_next;
-        read_select  <= {read_select[2:0], read_select[3]};
+        pointer_if_pop  = '0;
+        pointer_if_hold = '0;
+        gray_if_pop     = '0;
+        gray_if_hold    = '0;
+        select_if_pop   = 4'b0001;
+        select_if_hold  = 4'b0001;
       end
+      valid_if_pop  = ~read_clear & ~read_block & more_after_pop;
+      valid_if_hold = ~read_clear & ~read_block & ~empty;
     end
 
     always_ff @(posedge read_clk) begin
-      if (read_clear || read_block) begin
-        read_valid <= 1'b0;
-      end else if (load) begin
-        read_valid <= more_after_pop;
-      end else begin
-        read_valid <= ~empty;
-      end
+      read_pointer <= load ? pointer_if_pop : pointer_if_hold;
+      read_gray    <= load ? gray_if_pop : gray_if_hold;
+      read_select  <= load ? select_if_pop : select_if_hold;
+      read_valid   <= load ? valid_if_pop : valid_if_hold;
     end
 
     always_comb begin

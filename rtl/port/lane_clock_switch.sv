@@ -255,8 +255,12 @@ module lane_clock_switch (
   assign status_use_b = status_enable_b;
 
   // Switch in progress, seen in lane_clk
+  // A change of the source in use counts as well. When the old source has
+  // stopped, lane_clk stops with it, and both synchronized bits turn in the
+  // same cycle once the new source runs.
   logic rate_in_lane;
   logic use_b_in_lane;
+  logic use_b_last;
 
   sync_cell #(.WIDTH(2)) u_sync_lane (
     .clk      (lane_clk),
@@ -265,7 +269,8 @@ module lane_clock_switch (
   );
 
   always_ff @(posedge lane_clk) begin
-    switch_busy <= rate_in_lane ^ use_b_in_lane;
+    use_b_last  <= use_b_in_lane;
+    switch_busy <= (rate_in_lane ^ use_b_in_lane) | (use_b_in_lane ^ use_b_last);
   end
 
 endmodule

@@ -11,6 +11,8 @@ module lane_reset_control (
 );
 
   logic link_enable_seen;
+  logic link_stop;
+  logic relock_held;
 
   sync_cell u_sync_enable (
     .clk      (lane_clk),
@@ -19,8 +21,15 @@ module lane_reset_control (
   );
 
   always_ff @(posedge lane_clk) begin
-    phy_reset   <= lane_reset | ~link_enable_seen | switch_busy;
-    align_reset <= lane_reset | ~link_enable_seen | switch_busy | relock;
+    link_stop   <= ~link_enable_seen | switch_busy;
+    relock_held <= relock;
   end
+
+  // The lane reset and the switch flag bypass the register here. The TX
+  // lanes must be at 0 by the fourth edge after the lane reset pin falls, and
+  // from the first edge of the new source after a clock switch, so that no
+  // flit is finished on the other clock.
+  assign phy_reset   = lane_reset | switch_busy | link_stop;
+  assign align_reset = phy_reset | relock_held;
 
 endmodule

@@ -318,9 +318,11 @@ module ncb_port #(
   );
 
   // Transmit
+  // The NoC reset handshake leaves the TX pipeline running. The link drops
+  // to training and the next flit built is a marker, so no flit is cut.
   tx_builder u_tx_builder (
     .clk          (lane_clk),
-    .reset        (phy_reset | lane_link_reset),
+    .reset        (phy_reset),
     .link_up      (lane_link_up),
     .epoch        (epoch),
     .ack          (expected),
@@ -376,7 +378,6 @@ module ncb_port #(
     .status_stopped_b    (status_stopped_b),
     .port_rst            (port_rst),
     .lane_clk            (lane_clk),
-    .lane_reset          (lane_reset),
     .link_up             (lane_link_up),
     .lanes_locked        (&locked),
     .deskew_out_of_range (out_of_range),

@@ -62,7 +62,9 @@ module noc_reset_handshake (
   end
 
   // Lane side
-  logic request_seen;
+  logic       request_seen;
+  logic       clearing;
+  logic [1:0] clear_tail;
 
   sync_cell u_sync_request (
     .clk      (lane_clk),
@@ -71,9 +73,16 @@ module noc_reset_handshake (
   );
 
   always_ff @(posedge lane_clk) begin
-    lane_link_reset <= request_seen;
-    acknowledge     <= lane_link_reset;
+    clearing    <= request_seen;
+    acknowledge <= clearing;
+    clear_tail  <= {clear_tail[0], acknowledge};
   end
+
+  // The lane side keeps clearing while it acknowledges and for two cycles
+  // after. At power-up the NoC side can take a random acknowledge and finish
+  // before lane_clk runs, and the lane side must then still clear and let its
+  // synchronizers flush what the NoC side cleared.
+  assign lane_link_reset = clearing | acknowledge | (|clear_tail);
 
   sync_cell u_sync_acknowledge (
     .clk      (noc_clk),

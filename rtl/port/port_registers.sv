@@ -19,7 +19,6 @@ module port_registers (
   input  logic        port_rst,
 
   input  logic        lane_clk,
-  input  logic        lane_reset,
   input  logic        link_up,
   input  logic        lanes_locked,
   input  logic        deskew_out_of_range,
@@ -59,6 +58,49 @@ module port_registers (
     end
   end
 
+  // Counter clear handshake
+  // The counters run in lane_clk, which may be stopped during a ring reset.
+  // The ring side asks the lane side to clear them and reads them as 0 until
+  // the clear has come back. The lane side also clears while it
+  // acknowledges, in case the acknowledge comes up high at power-up.
+  logic clear_request;
+  logic clear_seen;
+  logic clear_done;
+  logic clear_done_seen;
+  logic counters_hidden;
+  logic counters_clear;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      clear_request   <= 1'b1;
+      counters_hidden <= 1'b1;
+    end else if (clear_request) begin
+      if (clear_done_seen) begin
+        clear_request <= 1'b0;
+      end
+    end else if (!clear_done_seen) begin
+      counters_hidden <= 1'b0;
+    end
+  end
+
+  sync_cell u_sync_clear (
+    .clk      (lane_clk),
+    .data_in  (clear_request),
+    .data_out (clear_seen)
+  );
+
+  assign counters_clear = clear_seen | clear_done;
+
+  always_ff @(posedge lane_clk) begin
+    clear_done <= clear_seen;
+  end
+
+  sync_cell u_sync_clear_done (
+    .clk      (ring_clk),
+    .data_in  (clear_done),
+    .data_out (clear_done_seen)
+  );
+
   // Event counters in lane_clk, Gray coded
   logic [2:0][15:0] event_count;
   logic [2:0][15:0] event_gray;
@@ -68,7 +110,7 @@ module port_registers (
   assign event_pulse = {retrain, replay_started, crc_error};
 
   always_ff @(posedge lane_clk) begin
-    if (lane_reset) begin
+    if (counters_clear) begin
       event_count <= '0;
       event_gray  <= '0;
     end else begin
@@ -123,9 +165,9 @@ module port_registers (
       8'h00:   reg_read_data = {14'd0, link_enable, rate};
       8'h01:   reg_read_data = replay_timer;
       8'h02:   reg_read_data = status;
-      8'h03:   reg_read_data = gray_to_binary(gray_seen[0]);
-      8'h04:   reg_read_data = gray_to_binary(gray_seen[1]);
-      8'h05:   reg_read_data = gray_to_binary(gray_seen[2]);
+      8'h03:   reg_read_data = counters_hidden ? 16'd0 : gray_to_binary(gray_seen[0]);
+      8'h04:   reg_read_data = counters_hidden ? 16'd0 : gray_to_binary(gray_seen[1]);
+      8'h05:   reg_read_data = counters_hidden ? 16'd0 : gray_to_binary(gray_seen[2]);
       8'h07:   reg_read_data = PORT_ID;
       default: reg_read_data = 16'd0;
     endcase

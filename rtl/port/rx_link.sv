@@ -359,9 +359,11 @@ module rx_link (
   end
 
   // Free receive slots for our markers
-  always_ff @(posedge clk) begin
+  // Left unregistered so that a marker never pairs restart or restart_seen
+  // with slots counted from the base before the restart.
+  always_comb begin
     for (int vc = 0; vc < 8; vc++) begin
-      free[6*vc +: 6] <= 6'd32 - (received[vc] - base[6*vc +: 6]);
+      free[6*vc +: 6] = 6'd32 - (received[vc] - base[6*vc +: 6]);
     end
   end
 
