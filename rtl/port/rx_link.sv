@@ -153,8 +153,10 @@ module rx_link (
     header_nak <= far_nak;
   end
 
-  assign acked_next    = header_seen ? header_ack : acked;
-  assign ack_moved     = header_seen & (header_ack != acked);
+  // A stale ack, or a restarted far end's ack before its restart entry, must
+  // never move the ack backward
+  assign ack_moved     = header_seen & beyond(header_ack, acked);
+  assign acked_next    = ack_moved ? header_ack : acked;
   assign filter_clears = header_clears;
   assign nak_taken     = header_seen & header_nak & (~filter_set | filter_clears);
 
@@ -182,6 +184,8 @@ module rx_link (
   logic       do_replay;
   logic [1:0] good_markers;
   logic       announced;
+  logic       header_since_up;
+  logic       restart_armed;
   logic [4:0] bad_run;
   logic       apply_restart;
   logic       go_up;
@@ -191,10 +195,10 @@ module rx_link (
   assign replay_wanted    = link_up & (nak_taken | timer_fire | pending);
   assign stall_count_next = ack_moved ? 2'd0 : stall_count;
   assign stalled          = replay_wanted & (guard == 3'd0) & (stall_count_next == 2'd3);
-  assign drop             = link_up & ((bad & (bad_run == 5'd7)) | (good_marker & ~far_ready) | stalled);
+  assign drop             = link_up & ((bad & (bad_run == 5'd7)) | (good_marker & (~far_ready | header_since_up)) | stalled);
   assign do_replay        = replay_wanted & (guard == 3'd0) & ~drop;
 
-  assign apply_restart = ~link_up & good_marker & far_restart & ~restart_seen;
+  assign apply_restart = ~link_up & good_marker & far_restart & ~restart_seen & restart_armed;
   assign go_up         = ~link_up & announced & good_marker & far_ready & (~restart | far_restart_seen);
   assign restart_end   = go_up & (restart | restart_seen | apply_restart);
   assign epoch_next    = {epoch[0], ~epoch[1]};
@@ -245,6 +249,30 @@ module rx_link (
         link_up <= 1'b1;
         bad_run <= '0;
       end
+    end
+  end
+
+  // A far end that is still finishing its training sends ready markers after
+  // we went up. Once its first header has arrived, any marker means it has
+  // dropped out again.
+  always_ff @(posedge clk) begin
+    if (phy_reset || link_reset || !link_up) begin
+      header_since_up <= 1'b0;
+    end else if (good_header) begin
+      header_since_up <= 1'b1;
+    end
+  end
+
+  // Restart markers from before the far end went up can still be on the wire
+  // in our next training, so a restart is taken once and the flag is ignored
+  // until the far end shows a marker without it or a header.
+  always_ff @(posedge clk) begin
+    if (link_reset) begin
+      restart_armed <= 1'b1;
+    end else if (apply_restart) begin
+      restart_armed <= 1'b0;
+    end else if ((good_marker && !far_restart) || good_header) begin
+      restart_armed <= 1'b1;
     end
   end
 
@@ -358,12 +386,17 @@ module rx_link (
     end
   end
 
-  // Free receive slots for our markers
-  // Left unregistered so that a marker never pairs restart or restart_seen
-  // with slots counted from the base before the restart.
-  always_comb begin
-    for (int vc = 0; vc < 8; vc++) begin
-      free[6*vc +: 6] = 6'd32 - (received[vc] - base[6*vc +: 6]);
+  // Free receive slots for our markers, latched with the base when a far
+  // restart is applied and 32 after our own restart
+  always_ff @(posedge clk) begin
+    if (link_reset) begin
+      for (int vc = 0; vc < 8; vc++) begin
+        free[6*vc +: 6] <= 6'd32;
+      end
+    end else if (apply_restart) begin
+      for (int vc = 0; vc < 8; vc++) begin
+        free[6*vc +: 6] <= 6'd32 - (received[vc] - dequeued[6*vc +: 6]);
+      end
     end
   end
 
