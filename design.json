@@ -136,7 +136,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 35,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency_full +seed=2",
@@ -145,7 +145,9 @@
       "+test=slip +seed=5",
       "+test=resets +seed=6",
       "+test=rate +seed=7",
-      "+test=registers +seed=8 +verilator+rand+reset+2"
+      "+test=registers +seed=8 +verilator+rand+reset+2",
+      "+test=resets +seed=9 +verilator+rand+reset+2",
+      "+test=errors +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -321,7 +321,7 @@ read of an unused address returns 0.
      - CRC_ERRORS
      - RO
      - 0
-     - flits with a bad CRC, wrapping
+     - flits with a bad CRC received while the link is up, wrapping
    * - 0x04
      - REPLAYS
      - RO

@@ -432,7 +432,7 @@ module rx_link (
 
   // Events for the counters
   always_ff @(posedge clk) begin
-    crc_error      <= bad;
+    crc_error      <= bad & link_up;
     replay_started <= do_replay | (go_up & ~restart_end);
     retrain        <= link_up & (drop | phy_reset | link_reset);
     relock         <= drop;
