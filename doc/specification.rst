@@ -330,7 +330,9 @@ that arrives while up is ignored until the first good data or idle flit has
 arrived, because the far end may still be finishing its training. After
 that, any good marker drops the link to training, so an end whose ready
 markers were all lost can't stay up alone while the far end trains for
-ever. The rule on its own markers avoids a
+ever. For the same reason, an up link that has received no good data or idle
+flit within twice ``max(REPLAY_TIMER, 32)`` lane_clk cycles of going up
+drops to training. The rule on its own markers avoids a
 livelock: without it, an end could go up on the far end's marker without
 ever having told the far end that it was ready, and the far end's lanes
 would then lose lock on the missing markers.
@@ -352,13 +354,15 @@ markers with restart set until it is up again. The far end applies a restart
 once, at the first good marker with restart set that arrives while it trains:
 it sets its expected sequence to 0, latches its free receive slots (below),
 restarts its dequeue counts at 0, and sets restart_seen in its own markers.
-It then ignores the restart flag until it has seen a good marker with restart
+It then applies no restart until it has seen a good marker with restart
 clear, or a good data or idle flit. Restart markers sent before the link went
 up can still be on the wire in the next training, and applying them a second
-time would lose flits that were already accepted.
+time would lose flits that were already accepted. Such a marker only sets
+restart_seen in our markers again, so that a far end that lost our first
+restart_seen marker can still come up.
 
-When a training in which either end restarted ends, the lane domain writes a
-restart entry into the RX FIFO. It carries the far end's free slots, taken
+When a training ends in which we restarted or applied a far restart, the
+lane domain writes a restart entry into the RX FIFO. It carries the far end's free slots, taken
 from the marker that brought the link up, and the new replay epoch. The
 top, on that entry, discards every flit in its replay buffer (sent or not),
 restarts its sequence numbers at 0 and sets each VC's grantable credits to the

@@ -1,7 +1,6 @@
 # Model checks of the link protocol
 
 BUILD ?= ../build/protocol
-MODELS := link_messages replay_pipeline
 THREADS ?= 4
 TIME_LIMIT ?= 300
 
@@ -9,12 +8,32 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -std=c11 -O2 -mcx16
 
-.PHONY: all clean
+# The message model runs once with NoC resets at end 0 and once at end 1
+MODELS := link_messages.reset0 link_messages.reset1 replay_pipeline
+
+.PHONY: all recovery clean
 .SECONDARY:
 all: $(MODELS:%=$(BUILD)/%.pass)
 
-$(BUILD)/%.c: %.m
+# Traffic must drain once faults stop. This run is not part of all, because
+# it fails on the restart rule of the specification (see the models document).
+recovery: $(BUILD)/link_messages.recovery.pass
+
+$(BUILD)/replay_pipeline.m: replay_pipeline.m
 	@mkdir -p $(BUILD)
+	cp $< $@
+
+$(BUILD)/link_messages.reset%.m: link_messages.m
+	@mkdir -p $(BUILD)
+	sed 's/^  NOC_RESET_END: .*;/  NOC_RESET_END: $*;/' $< > $@
+	@grep -q "^  NOC_RESET_END: $*;" $@ || { echo "NOC_RESET_END not set in $@"; exit 1; }
+
+$(BUILD)/link_messages.recovery.m: link_messages.m
+	@mkdir -p $(BUILD)
+	sed 's/^  NOC_RESET_END: .*;/  NOC_RESET_END: 1;/; s/^  RECOVERY: .*;/  RECOVERY: true;/' $< > $@
+	@grep -q "^  RECOVERY: true;" $@ || { echo "RECOVERY not set in $@"; exit 1; }
+
+$(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c

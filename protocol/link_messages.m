@@ -8,12 +8,17 @@ const
   SLOTS: 2;
   CREDIT_SIZE: 4;
   FLIT_SLOTS: 2;
-  CHANNEL_DEPTH: 1;
   TX_FIFO_DEPTH: 1;
   RX_FIFO_DEPTH: 3;
   TAG_SIZE: 4;
   REPLAY_LIMIT: 2;
   EPOCH_SIZE: 4;
+
+  -- end that takes NoC resets, 2 for both
+  NOC_RESET_END: 2;
+
+  -- faults stop at some point and traffic must then drain
+  RECOVERY: false;
 
 type
   seq_t: 0..SEQ_SIZE-1;
@@ -26,7 +31,7 @@ type
   epoch_t: 0..EPOCH_SIZE-1;
   end_t: 0..1;
 
-  flit_kind_t: enum { DATA, IDLE, FILLER, MARKER, BAD };
+  flit_kind_t: enum { EMPTY, DATA, IDLE, MARKER, BAD };
 
   noc_flit_t: record
     vc: vc_t;
@@ -45,11 +50,6 @@ type
     restart: boolean;
     restart_seen: boolean;
     free: array[vc_t] of slot_count_t;
-  end;
-
-  channel_t: record
-    count: 0..CHANNEL_DEPTH;
-    flit: array[0..CHANNEL_DEPTH-1] of link_flit_t;
   end;
 
   tx_entry_t: record
@@ -77,21 +77,22 @@ type
 
   phase_t: enum { TRAINING, UP };
 
-  -- training state of either end
   training_t: record
     phase: phase_t;
     restart: boolean;
     ready: boolean;
-    applied: boolean;
-    restart_used: boolean;
+    ready_sent: boolean;
+    restart_seen: boolean;
+    restart_ignored: boolean;
     confirmed: boolean;
   end;
 
 var
-  channel: array[end_t] of channel_t;
+  -- one flit on the wire in each direction, wire[e] sent by end e
+  wire: array[end_t] of link_flit_t;
   training: array[end_t] of training_t;
 
-  -- source end 0, upstream NoC and top
+  -- end 0, upstream NoC and top
   held: array[vc_t] of slot_count_t;
   grantable: array[vc_t] of slot_count_t;
   last_credit: array[vc_t] of credit_t;
@@ -102,38 +103,32 @@ var
   top_epoch: epoch_t;
   restart_wait: boolean;
 
-  -- crossings at end 0
+  -- end 0, crossings
   tx_fifo: array[0..TX_FIFO_DEPTH-1] of tx_entry_t;
   tx_count: 0..TX_FIFO_DEPTH;
   rx_fifo: array[0..RX_FIFO_DEPTH-1] of rx_entry_t;
   rx_count: 0..RX_FIFO_DEPTH;
-  request_epoch: epoch_t;
   request_seq: seq_t;
   request_restart: boolean;
 
-  -- source end 0, lane domain
+  -- end 0, lane domain
   acked: seq_t;
   sent: seq_t;
-  lane_epoch: epoch_t;
   filter_set: boolean;
   filter_start: seq_t;
-  replays: 0..REPLAY_LIMIT;
+  replays: 0..REPLAY_LIMIT-1;
 
-  -- sink end 1
+  -- end 1
   expected: seq_t;
   nak_state: boolean;
-  received: array[vc_t] of credit_t;
-  base: array[vc_t] of credit_t;
-  free_latched: array[vc_t] of slot_count_t;
-  dequeue_seen: array[vc_t] of credit_t;
-  dequeued: array[vc_t] of credit_t;
-  rx_buffer: array[vc_t] of array[0..SLOTS-1] of tag_t;
   occupancy: array[vc_t] of slot_count_t;
+  dequeue_lag: array[vc_t] of slot_count_t;
+  credit_count: array[vc_t] of credit_t;
+  free_latched: array[vc_t] of slot_count_t;
 
-  -- checker state
+  -- checker
   next_tag: tag_t;
-  want_tag: tag_t;
-  in_flight: array[vc_t] of slot_count_t;
+  faults_off: boolean;
 
 -- Sequence arithmetic
 function distance(start: seq_t; finish: seq_t): seq_t;
@@ -151,39 +146,6 @@ begin
   return (now + CREDIT_SIZE - before) % CREDIT_SIZE;
 end;
 
--- Channel access
-procedure push(var queue: channel_t; flit: link_flit_t);
-begin
-  assert queue.count < CHANNEL_DEPTH "channel overflow";
-  queue.flit[queue.count] := flit;
-  queue.count := queue.count + 1;
-end;
-
-procedure pop(var queue: channel_t);
-var i: 0..CHANNEL_DEPTH;
-begin
-  i := 1;
-  while i < CHANNEL_DEPTH do
-    queue.flit[i - 1] := queue.flit[i];
-    i := i + 1;
-  end;
-  undefine queue.flit[CHANNEL_DEPTH - 1];
-  queue.count := queue.count - 1;
-end;
-
--- A header is only queued when the channel is empty or it differs from the
--- last queued one, so that the channel does not fill with copies.
-function worth_sending(queue: channel_t; flit: link_flit_t): boolean;
-begin
-  if queue.count = 0 then
-    return true;
-  end;
-  if queue.count = CHANNEL_DEPTH then
-    return false;
-  end;
-  return queue.flit[queue.count - 1] != flit;
-end;
-
 -- Flit builders
 function blank_flit(kind: flit_kind_t): link_flit_t;
 var flit: link_flit_t;
@@ -199,7 +161,7 @@ begin
   flit := blank_flit(MARKER);
   flit.ready := training[sender].ready;
   flit.restart := training[sender].restart;
-  flit.restart_seen := training[sender].applied;
+  flit.restart_seen := training[sender].restart_seen;
   if sender = 1 then
     flit.free := free_latched;
   end;
@@ -212,33 +174,90 @@ begin
   flit := blank_flit(IDLE);
   flit.ack := expected;
   flit.nak := nak_state;
-  for v: vc_t do
-    flit.credit[v] := credit_delta(dequeue_seen[v], base[v]);
-  end;
+  flit.credit := credit_count;
   return flit;
 end;
 
--- Checker: the flits discarded here are lost, so delivery continues with
--- the next flit to be assigned.
-procedure discard_buffer();
+-- Tags, kept relative to the next tag that the far NoC expects
+procedure shift_tags(amount: tag_t);
 begin
+  next_tag := (next_tag + TAG_SIZE - amount) % TAG_SIZE;
   for i := 0 to WINDOW - 1 do
     if !isundefined(buffer[i].seq) then
-      if !buffer[i].accepted then
-        in_flight[buffer[i].flit.vc] := in_flight[buffer[i].flit.vc] - 1;
-        want_tag := next_tag;
+      buffer[i].flit.tag := (buffer[i].flit.tag + TAG_SIZE - amount) % TAG_SIZE;
+    end;
+  end;
+  for i := 0 to TX_FIFO_DEPTH - 1 do
+    for j: slot_t do
+      if !isundefined(tx_fifo[i].slot[j].tag) then
+        tx_fifo[i].slot[j].tag := (tx_fifo[i].slot[j].tag + TAG_SIZE - amount) % TAG_SIZE;
       end;
     end;
-    undefine buffer[i];
+  end;
+  for j: slot_t do
+    if !isundefined(wire[0].slot[j].tag) then
+      wire[0].slot[j].tag := (wire[0].slot[j].tag + TAG_SIZE - amount) % TAG_SIZE;
+    end;
   end;
 end;
 
+-- Epochs, kept relative to the lane's epoch
+-- A replay moves every stored epoch back by one instead of moving the lane's
+-- own epoch forward, so the lane's epoch is 0 and not part of the state.
+procedure age_epochs();
+begin
+  top_epoch := (top_epoch + EPOCH_SIZE - 1) % EPOCH_SIZE;
+  -- A stale TX FIFO entry is only dropped, so its contents are cleared. If
+  -- its epoch ever came round to the lane's again, sending it would read
+  -- undefined fields and fail.
+  for i := 0 to TX_FIFO_DEPTH - 1 do
+    if i < tx_count then
+      tx_fifo[i].epoch := (tx_fifo[i].epoch + EPOCH_SIZE - 1) % EPOCH_SIZE;
+      undefine tx_fifo[i].seq;
+      undefine tx_fifo[i].count;
+      undefine tx_fifo[i].slot;
+    end;
+  end;
+  for i := 0 to RX_FIFO_DEPTH - 1 do
+    if i < rx_count then
+      if rx_fifo[i].kind = RESTART then
+        rx_fifo[i].epoch := (rx_fifo[i].epoch + EPOCH_SIZE - 1) % EPOCH_SIZE;
+      end;
+    end;
+  end;
+end;
+
+-- Replay buffer
 function owned(s: seq_t): boolean;
 begin
   if isundefined(buffer[s % WINDOW].seq) then
     return false;
   end;
   return buffer[s % WINDOW].seq = s;
+end;
+
+function in_flight(v: vc_t): slot_count_t;
+var count: slot_count_t;
+begin
+  count := 0;
+  for i := 0 to WINDOW - 1 do
+    if !isundefined(buffer[i].seq) then
+      if buffer[i].flit.vc = v & !buffer[i].accepted then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- Flits discarded before the far end took them are lost, so delivery goes
+-- on with the next flit to be assigned.
+procedure discard_buffer();
+begin
+  for i := 0 to WINDOW - 1 do
+    undefine buffer[i];
+  end;
+  shift_tags(next_tag);
 end;
 
 procedure pop_tx_fifo();
@@ -253,25 +272,12 @@ begin
   tx_count := tx_count - 1;
 end;
 
--- Replay requests at end 0
-procedure start_replay(from: seq_t; restart: boolean);
-begin
-  lane_epoch := (lane_epoch + 1) % EPOCH_SIZE;
-  acked := from;
-  sent := from;
-  filter_set := true;
-  filter_start := from;
-  request_epoch := lane_epoch;
-  request_seq := from;
-  request_restart := restart;
-end;
-
 procedure write_rx_fifo(entry: rx_entry_t);
 begin
+  -- Status entries carry cumulative counts, so two adjacent ones can be
+  -- merged without losing anything the top acts on.
   if entry.kind = STATUS & rx_count > 0 then
     if rx_fifo[rx_count - 1].kind = STATUS then
-      -- Status entries carry cumulative counts, so merging two adjacent
-      -- ones loses nothing the top acts on.
       rx_fifo[rx_count - 1] := entry;
       return;
     end;
@@ -281,36 +287,58 @@ begin
   rx_count := rx_count + 1;
 end;
 
+-- Replays at end 0
+procedure start_replay(from: seq_t; restart: boolean);
+begin
+  age_epochs();
+  acked := from;
+  sent := from;
+  filter_set := true;
+  filter_start := from;
+  request_seq := from;
+  request_restart := restart;
+end;
+
 procedure enter_training(e: end_t);
 begin
   training[e].phase := TRAINING;
   training[e].ready := false;
-  training[e].applied := false;
+  training[e].ready_sent := false;
+  training[e].restart_seen := false;
   training[e].confirmed := false;
   if e = 0 then
+    undefine sent;
     filter_set := false;
     undefine filter_start;
     replays := 0;
-  else
-    nak_state := false;
   end;
 end;
 
--- A training lasts far longer than the top takes to act on a replay request
--- and pop the RX FIFO, and than the stale TX FIFO drain, so end 0 is not let
--- up before these have settled. Without the drain bound, four quick
--- trainings wrap the 2-bit epoch and a stale entry is sent.
+-- The last replay without ack progress is not sent, the link retrains
+procedure replay_or_retrain();
+begin
+  if replays + 1 = REPLAY_LIMIT then
+    enter_training(0);
+  else
+    replays := replays + 1;
+    start_replay(acked, false);
+  end;
+end;
+
+-- A training lasts far longer than the top takes to act on a replay request,
+-- to pop a restart entry and to drain stale TX FIFO entries, so end 0 only
+-- goes up once these have settled.
 function top_settled(e: end_t): boolean;
 begin
   if e = 1 then
     return true;
   end;
-  if top_epoch != lane_epoch | restart_wait then
+  if top_epoch != 0 | restart_wait then
     return false;
   end;
   for i := 0 to TX_FIFO_DEPTH - 1 do
     if i < tx_count then
-      if tx_fifo[i].epoch != lane_epoch then
+      if tx_fifo[i].epoch != 0 then
         return false;
       end;
     end;
@@ -325,18 +353,20 @@ begin
   return true;
 end;
 
--- Far end's restart applied in training
+-- Far restart
 procedure apply_restart(e: end_t);
 begin
-  training[e].applied := true;
-  training[e].restart_used := true;
+  training[e].restart_seen := true;
+  training[e].restart_ignored := true;
   if e = 1 then
     expected := 0;
     nak_state := false;
     for v: vc_t do
-      base[v] := dequeue_seen[v];
-      assert credit_delta(received[v], base[v]) <= SLOTS "more flits held than receive slots";
-      free_latched[v] := SLOTS - credit_delta(received[v], base[v]);
+      -- base takes the synchronized dequeue count, so received - base is
+      -- the occupancy plus the dequeues that have not crossed yet
+      assert occupancy[v] + dequeue_lag[v] <= SLOTS "more flits held than receive slots";
+      free_latched[v] := SLOTS - occupancy[v] - dequeue_lag[v];
+      credit_count[v] := 0;
     end;
   end;
 end;
@@ -344,71 +374,75 @@ end;
 procedure go_up(e: end_t; flit: link_flit_t);
 var entry: rx_entry_t;
 begin
-  training[e].phase := UP;
-  training[e].confirmed := false;
   if e = 0 then
-    if training[0].restart | training[0].applied then
+    if training[0].restart | training[0].restart_seen then
       start_replay(0, true);
       undefine entry;
       entry.kind := RESTART;
       entry.free := flit.free;
-      entry.epoch := lane_epoch;
+      entry.epoch := 0;
       write_rx_fifo(entry);
     else
       start_replay(acked, false);
     end;
   end;
-  if training[e].applied then
-    training[e].restart_used := true;
+  -- Once both ends are up, end 1's free slots are read again only after a
+  -- new restart, which latches them afresh.
+  if training[1 - e].phase = UP then
+    undefine free_latched;
   end;
+  training[e].phase := UP;
   training[e].restart := false;
-  training[e].applied := false;
+  training[e].ready_sent := false;
+  training[e].restart_seen := false;
+  training[e].confirmed := false;
 end;
 
--- Marker handling, common to both ends
+-- Markers, either end
 procedure receive_marker(e: end_t; flit: link_flit_t);
 begin
   if training[e].phase = UP then
-    if !flit.ready then
-      enter_training(e);
-    elsif training[e].confirmed then
+    if !flit.ready | training[e].confirmed then
       enter_training(e);
     end;
     return;
   end;
 
-  -- Markers sent before the far end went up can still arrive in our next
-  -- training, so a restart is applied only once until the far end has been
-  -- seen without it.
+  -- Restart markers sent before the far end went up can still arrive in a
+  -- later training, so a far restart is applied once and then ignored until
+  -- the far end is seen without it.
   if !flit.restart then
-    training[e].restart_used := false;
-  elsif !training[e].applied & !training[e].restart_used then
+    training[e].restart_ignored := false;
+  elsif !training[e].restart_ignored then
     apply_restart(e);
   end;
 
-  if training[e].ready & flit.ready & (!training[e].restart | flit.restart_seen) & top_settled(e) then
+  if training[e].ready & training[e].ready_sent & flit.ready
+     & (!training[e].restart | flit.restart_seen) & top_settled(e) then
     go_up(e, flit);
   else
     training[e].ready := true;
   end;
 end;
 
--- Headers from the sink at end 0
+-- Headers from end 1 at end 0
 procedure source_receive(flit: link_flit_t);
 var entry: rx_entry_t;
 begin
   switch flit.kind
   case MARKER:
     receive_marker(0, flit);
-  case BAD, FILLER:
+  case BAD:
   case IDLE:
-    training[0].restart_used := false;
+    training[0].restart_ignored := false;
     if training[0].phase = UP then
       training[0].confirmed := true;
       if beyond(flit.ack, acked) then
         acked := flit.ack;
         replays := 0;
-        if filter_set & beyond(flit.ack, filter_start) then
+      end;
+      if filter_set then
+        if beyond(flit.ack, filter_start) then
           filter_set := false;
           undefine filter_start;
         end;
@@ -419,79 +453,84 @@ begin
       entry.credit := flit.credit;
       write_rx_fifo(entry);
       if flit.nak & !filter_set then
-        start_replay(acked, false);
-        replays := replays + 1;
-        if replays = REPLAY_LIMIT then
-          enter_training(0);
-        end;
+        replay_or_retrain();
       end;
     end;
-  case DATA:
-    error "data flit at the source end";
+  else
+    error "unexpected flit at end 0";
   endswitch;
 end;
 
--- Slots accepted at end 1
-procedure accept_slot(flit: noc_flit_t);
+-- Slots accepted at end 1, the earlier ones of the same flit not yet
+-- counted in the relative tags
+procedure accept_slot(flit: noc_flit_t; earlier: tag_t);
 var v: vc_t;
 begin
   v := flit.vc;
   assert occupancy[v] < SLOTS "receive buffer overflow";
-  rx_buffer[v][occupancy[v]] := flit.tag;
   occupancy[v] := occupancy[v] + 1;
-  received[v] := (received[v] + 1) % CREDIT_SIZE;
 
-  assert flit.tag = want_tag "flit delivered out of order or twice";
-  want_tag := (want_tag + 1) % TAG_SIZE;
-
+  assert flit.tag = earlier "flit delivered out of order or twice";
   for i := 0 to WINDOW - 1 do
     if !isundefined(buffer[i].seq) then
-      if buffer[i].flit.tag = flit.tag & !buffer[i].accepted then
+      if buffer[i].flit.tag = earlier & !buffer[i].accepted then
         buffer[i].accepted := true;
-        in_flight[v] := in_flight[v] - 1;
       end;
     end;
   end;
 end;
 
--- Flits from the source at end 1
+-- Flits from end 0 at end 1
 procedure sink_receive(flit: link_flit_t);
 var offset: seq_t;
 begin
   switch flit.kind
   case MARKER:
     receive_marker(1, flit);
-  case FILLER:
   case BAD:
     if training[1].phase = UP then
       nak_state := true;
     end;
-  case IDLE:
-    error "idle flits are not sent by the source in this model";
   case DATA:
-    training[1].restart_used := false;
+    training[1].restart_ignored := false;
     if training[1].phase = UP then
       training[1].confirmed := true;
       offset := distance(flit.seq, expected);
       if offset < flit.count then
-        for j := 0 to FLIT_SLOTS - 1 do
+        for j: slot_t do
           if j >= offset & j < flit.count then
-            accept_slot(flit.slot[j]);
+            accept_slot(flit.slot[j], j - offset);
           end;
         end;
+        shift_tags(flit.count - offset);
         expected := (flit.seq + flit.count) % SEQ_SIZE;
         nak_state := false;
       elsif beyond(expected, (flit.seq + flit.count - 1) % SEQ_SIZE) then
+        -- duplicate, dropped
       elsif beyond(flit.seq, expected) then
         nak_state := true;
       else
         error "data flit outside the window";
       end;
     end;
+  else
+    error "unexpected flit at end 1";
   endswitch;
 end;
 
--- NoC restarts
+procedure deliver(e: end_t);
+var flit: link_flit_t;
+begin
+  flit := wire[e];
+  wire[e] := blank_flit(EMPTY);
+  if e = 0 then
+    sink_receive(flit);
+  else
+    source_receive(flit);
+  end;
+end;
+
+-- NoC resets
 procedure reset_source();
 begin
   discard_buffer();
@@ -509,60 +548,42 @@ begin
   tx_count := 0;
   undefine rx_fifo;
   rx_count := 0;
-  request_epoch := 0;
-  request_seq := 0;
-  request_restart := false;
+  undefine request_seq;
+  undefine request_restart;
   acked := 0;
-  sent := 0;
-  lane_epoch := 0;
   enter_training(0);
   training[0].restart := true;
-  training[0].restart_used := false;
+  training[0].restart_ignored := false;
 end;
 
 procedure reset_sink();
 begin
   expected := 0;
+  nak_state := false;
   for v: vc_t do
-    received[v] := 0;
-    base[v] := 0;
-    free_latched[v] := SLOTS;
-    dequeue_seen[v] := 0;
-    dequeued[v] := 0;
-    undefine rx_buffer[v];
     occupancy[v] := 0;
+    dequeue_lag[v] := 0;
+    credit_count[v] := 0;
+    free_latched[v] := SLOTS;
   end;
   enter_training(1);
   training[1].restart := true;
-  training[1].restart_used := false;
+  training[1].restart_ignored := false;
 end;
 
 startstate "both ends after reset"
 begin
-  undefine channel;
   undefine buffer;
   for e: end_t do
-    channel[e].count := 0;
-    training[e].phase := TRAINING;
-    training[e].ready := false;
-    training[e].applied := false;
-    training[e].confirmed := false;
-    training[e].restart := false;
-    training[e].restart_used := false;
-  end;
-  for v: vc_t do
-    in_flight[v] := 0;
+    wire[e] := blank_flit(EMPTY);
   end;
   next_tag := 0;
-  want_tag := 0;
-  undefine filter_start;
-  replays := 0;
-  filter_set := false;
-  nak_state := false;
+  faults_off := false;
   reset_source();
   reset_sink();
   training[0].restart := false;
   training[1].restart := false;
+  undefine free_latched;
   for v: vc_t do
     grantable[v] := SLOTS;
   end;
@@ -591,16 +612,16 @@ ruleset v: vc_t do
     buffer[next_seq % WINDOW].accepted := false;
     next_seq := (next_seq + 1) % SEQ_SIZE;
     next_tag := (next_tag + 1) % TAG_SIZE;
-    in_flight[v] := in_flight[v] + 1;
   end;
 end;
 
 -- Top at end 0
 rule "top takes replay request"
-  request_epoch != top_epoch
+  top_epoch != 0
 ==>
 begin
-  top_epoch := request_epoch;
+  assert !isundefined(request_restart) "replay request taken twice";
+  top_epoch := 0;
   if request_restart then
     restart_wait := true;
   elsif distance(ack_seq, request_seq) <= distance(ack_seq, next_seq) then
@@ -612,6 +633,8 @@ begin
   else
     error "replay start beyond the last flit assigned";
   end;
+  undefine request_seq;
+  undefine request_restart;
 end;
 
 rule "top pops RX FIFO"
@@ -632,6 +655,10 @@ begin
     ack_seq := 0;
     send_seq := 0;
     top_epoch := entry.epoch;
+    if top_epoch = 0 then
+      undefine request_seq;
+      undefine request_restart;
+    end;
     restart_wait := false;
     for v: vc_t do
       assert entry.free[v] >= held[v] "restart grants below zero";
@@ -660,38 +687,50 @@ begin
   end;
 end;
 
-ruleset count: 1..FLIT_SLOTS do
-  rule "top writes TX FIFO"
-    !restart_wait & tx_count < TX_FIFO_DEPTH & distance(send_seq, next_seq) >= count
-  ==>
-  var entry: tx_entry_t;
-  begin
-    undefine entry;
+-- The packer takes every flit that is ready, up to a full link flit
+rule "top writes TX FIFO"
+  !restart_wait & tx_count < TX_FIFO_DEPTH & send_seq != next_seq
+==>
+var
+  entry: tx_entry_t;
+  count: count_t;
+begin
+  if distance(send_seq, next_seq) < FLIT_SLOTS then
+    count := distance(send_seq, next_seq);
+  else
+    count := FLIT_SLOTS;
+  end;
+  undefine entry;
+  entry.epoch := top_epoch;
+  for j: slot_t do
+    if j < count then
+      assert owned((send_seq + j) % SEQ_SIZE) "replay buffer entry read while not owned";
+    end;
+  end;
+  if top_epoch = 0 then
     entry.seq := send_seq;
     entry.count := count;
-    entry.epoch := top_epoch;
-    for j := 0 to FLIT_SLOTS - 1 do
+    for j: slot_t do
       if j < count then
-        assert owned((send_seq + j) % SEQ_SIZE) "replay buffer entry read while not owned";
-        entry.slot[j] := buffer[((send_seq + j) % SEQ_SIZE) % WINDOW].flit;
+        entry.slot[j] := buffer[(send_seq + j) % SEQ_SIZE % WINDOW].flit;
       end;
     end;
-    tx_fifo[tx_count] := entry;
-    tx_count := tx_count + 1;
-    send_seq := (send_seq + count) % SEQ_SIZE;
   end;
+  tx_fifo[tx_count] := entry;
+  tx_count := tx_count + 1;
+  send_seq := (send_seq + count) % SEQ_SIZE;
 end;
 
 -- Lane side of end 0
 rule "lane drops stale TX entry"
-  tx_count > 0 & tx_fifo[0].epoch != lane_epoch
+  tx_count > 0 & tx_fifo[0].epoch != 0
 ==>
 begin
   pop_tx_fifo();
 end;
 
 rule "lane sends data flit"
-  training[0].phase = UP & tx_count > 0 & tx_fifo[0].epoch = lane_epoch & channel[0].count < CHANNEL_DEPTH
+  training[0].phase = UP & tx_count > 0 & tx_fifo[0].epoch = 0 & wire[0].kind = EMPTY
 ==>
 var flit: link_flit_t;
 begin
@@ -699,138 +738,109 @@ begin
   flit.seq := tx_fifo[0].seq;
   flit.count := tx_fifo[0].count;
   flit.slot := tx_fifo[0].slot;
-  push(channel[0], flit);
+  wire[0] := flit;
   sent := (flit.seq + flit.count) % SEQ_SIZE;
   pop_tx_fifo();
 end;
 
 rule "replay timer fires"
-  training[0].phase = UP & beyond(sent, acked)
+  training[0].phase = UP & sent != acked
 ==>
 begin
-  start_replay(acked, false);
-  replays := replays + 1;
-  if replays = REPLAY_LIMIT then
-    enter_training(0);
-  end;
+  replay_or_retrain();
 end;
 
--- Sink end 1
+-- End 1
 ruleset v: vc_t do
   rule "egress dequeues"
     occupancy[v] > 0
   ==>
   begin
-    for i := 0 to SLOTS - 2 do
-      if i + 1 < occupancy[v] then
-        rx_buffer[v][i] := rx_buffer[v][i + 1];
-      else
-        undefine rx_buffer[v][i];
-      end;
-    end;
-    undefine rx_buffer[v][SLOTS - 1];
     occupancy[v] := occupancy[v] - 1;
-    dequeued[v] := (dequeued[v] + 1) % CREDIT_SIZE;
+    dequeue_lag[v] := dequeue_lag[v] + 1;
   end;
 
   rule "dequeue count reaches lane domain"
-    dequeue_seen[v] != dequeued[v]
+    dequeue_lag[v] > 0
   ==>
   begin
-    dequeue_seen[v] := dequeued[v];
+    credit_count[v] := (credit_count[v] + dequeue_lag[v]) % CREDIT_SIZE;
+    dequeue_lag[v] := 0;
   end;
 end;
 
-rule "sink sends header"
-  training[1].phase = UP & worth_sending(channel[1], sink_header())
+rule "end 1 sends header"
+  training[1].phase = UP & wire[1].kind = EMPTY
 ==>
 begin
-  push(channel[1], sink_header());
+  wire[1] := sink_header();
 end;
 
--- Training at either end
+-- Training, either end
 ruleset e: end_t do
   rule "send marker"
-    training[e].phase = TRAINING & worth_sending(channel[e], marker_flit(e))
+    training[e].phase = TRAINING & wire[e].kind = EMPTY
   ==>
   begin
-    push(channel[e], marker_flit(e));
+    wire[e] := marker_flit(e);
+    if training[e].ready then
+      training[e].ready_sent := true;
+    end;
   end;
 
-  rule "send filler"
-    training[e].phase = TRAINING & channel[e].count = 0
-  ==>
-  begin
-    push(channel[e], blank_flit(FILLER));
-  end;
-
+  -- An end that went up on a marker whose reply was lost waits for the far
+  -- end's first data or idle flit only for a bounded time, then retrains.
   rule "link-up timeout"
     training[e].phase = UP & !training[e].confirmed
   ==>
   begin
     enter_training(e);
   end;
-end;
 
--- Delivery, from end e's channel to the other end
-ruleset e: end_t do
   rule "deliver flit"
-    channel[e].count > 0
+    wire[e].kind != EMPTY
   ==>
-  var flit: link_flit_t;
   begin
-    flit := channel[e].flit[0];
-    pop(channel[e]);
-    if e = 0 then
-      sink_receive(flit);
-    else
-      source_receive(flit);
-    end;
+    deliver(e);
   end;
 end;
 
 -- Faults
 ruleset e: end_t do
   rule "channel loses flit"
-    channel[e].count > 0
+    !faults_off & wire[e].kind != EMPTY
   ==>
   begin
-    pop(channel[e]);
+    wire[e] := blank_flit(EMPTY);
   end;
 
-  rule "channel corrupts flit"
-    channel[e].count > 0 & channel[e].flit[0].kind != BAD
+  -- A flit with a bad CRC is dropped whole at end 0, the same as a lost
+  -- one, so only end 1 receives bad flits.
+  rule "bad CRC at end 1"
+    !faults_off & e = 0 & wire[e].kind != EMPTY
   ==>
   begin
-    channel[e].flit[0] := blank_flit(BAD);
+    wire[e] := blank_flit(EMPTY);
+    sink_receive(blank_flit(BAD));
   end;
 
   rule "loss of lock"
-    training[e].phase = UP
+    !faults_off & training[e].phase = UP
   ==>
   begin
     enter_training(e);
   end;
 
-  -- A NoC reset outlasts the channel's flight time, so every flit on the
-  -- wire in either direction arrives before the end in reset sends again.
+  -- A NoC reset outlasts the flight over the channel, so what end e has on
+  -- the wire still arrives and what comes towards it is lost.
   rule "NoC reset"
-    true
+    !faults_off & (e = NOC_RESET_END | NOC_RESET_END = 2)
   ==>
-  var flit: link_flit_t;
   begin
-    while channel[e].count > 0 do
-      flit := channel[e].flit[0];
-      pop(channel[e]);
-      if e = 0 then
-        sink_receive(flit);
-      else
-        source_receive(flit);
-      end;
+    if wire[e].kind != EMPTY then
+      deliver(e);
     end;
-    undefine channel[1 - e];
-    channel[1 - e].count := 0;
-
+    wire[1 - e] := blank_flit(EMPTY);
     if e = 0 then
       reset_source();
     else
@@ -839,10 +849,31 @@ ruleset e: end_t do
   end;
 end;
 
+rule "faults stop"
+  RECOVERY & !faults_off
+==>
+begin
+  faults_off := true;
+end;
+
 -- Properties
+function drained(): boolean;
+begin
+  for v: vc_t do
+    if held[v] != 0 | grantable[v] != SLOTS | occupancy[v] != 0 | dequeue_lag[v] != 0 then
+      return false;
+    end;
+  end;
+  return training[0].phase = UP & training[1].phase = UP & ack_seq = next_seq
+         & tx_count = 0 & rx_count = 0 & top_epoch = 0 & !restart_wait;
+end;
+
+liveness "traffic drains once faults stop"
+  !RECOVERY | (faults_off & drained());
+
 invariant "upstream credits within the far end's free slots"
   forall v: vc_t do
-    held[v] + in_flight[v] + occupancy[v] <= SLOTS
+    held[v] + in_flight(v) + occupancy[v] <= SLOTS
   end;
 
 invariant "replay buffer owns exactly the unacknowledged flits"
@@ -850,5 +881,5 @@ invariant "replay buffer owns exactly the unacknowledged flits"
     (distance(ack_seq, s) < distance(ack_seq, next_seq)) = owned(s)
   end;
 
-invariant "send pointer inside the buffer"
+invariant "send pointer inside the replay buffer"
   distance(ack_seq, send_seq) <= distance(ack_seq, next_seq);

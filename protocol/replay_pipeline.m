@@ -10,6 +10,7 @@ const
   NOC_PER_LANE_MIN: 2;
   NOC_PER_LANE_MAX: 3;
   REPLAY_GAP: 2;
+  STALL_LIMIT: 8;
 
 type
   seq_t: 0..SEQ_SIZE-1;
@@ -21,6 +22,28 @@ type
     seq: seq_t;
     count: count_t;
     epoch: epoch_t;
+  end;
+
+  -- everything but the clock counts
+  path_t: record
+    acked: seq_t;
+    sent: seq_t;
+    lane_epoch: epoch_t;
+    tx_head: pointer_t;
+    tail_sync: pointer_t;
+    word1: boolean;
+    epoch_sync1: epoch_t;
+    epoch_sync2: epoch_t;
+    replay_epoch: epoch_t;
+    ack_sync: seq_t;
+    top_ack: seq_t;
+    next_seq: seq_t;
+    send_seq: seq_t;
+    top_epoch: epoch_t;
+    tx_tail: pointer_t;
+    head_sync: pointer_t;
+    pack_valid: boolean;
+    pack_count: count_t;
   end;
 
   -- packer stage, one link flit being assembled
@@ -72,6 +95,9 @@ var
   -- noc cycles since the last lane cycle
   noc_cycles: 0..NOC_PER_LANE_MAX;
 
+  -- clock steps in a row that moved nothing while flits wait
+  still: 0..STALL_LIMIT;
+
 function distance(start: seq_t; finish: seq_t): seq_t;
 begin
   return (finish + SEQ_SIZE - start) % SEQ_SIZE;
@@ -100,6 +126,50 @@ end;
 function owned(s: seq_t): boolean;
 begin
   return distance(top_ack, s) < distance(top_ack, next_seq);
+end;
+
+function path(): path_t;
+var p: path_t;
+begin
+  p.acked := acked;
+  p.sent := sent;
+  p.lane_epoch := lane_epoch;
+  p.tx_head := tx_head;
+  p.tail_sync := tail_sync;
+  p.word1 := word1;
+  p.epoch_sync1 := epoch_sync1;
+  p.epoch_sync2 := epoch_sync2;
+  p.replay_epoch := replay_epoch;
+  p.ack_sync := ack_sync;
+  p.top_ack := top_ack;
+  p.next_seq := next_seq;
+  p.send_seq := send_seq;
+  p.top_epoch := top_epoch;
+  p.tx_tail := tx_tail;
+  p.head_sync := head_sync;
+  p.pack_valid := pack.valid;
+  if pack.valid then
+    p.pack_count := pack.count;
+  else
+    undefine p.pack_count;
+  end;
+  return p;
+end;
+
+-- A flit waits in the replay buffer, the packer or the TX FIFO
+function waiting(): boolean;
+begin
+  return send_seq != next_seq | pack.valid | fifo_used(tx_tail, tx_head) > 0;
+end;
+
+procedure count_stall(before: path_t);
+begin
+  if waiting() & path() = before then
+    still := still + 1;
+    assert still < STALL_LIMIT "waiting flits stalled";
+  else
+    still := 0;
+  end;
 end;
 
 startstate "after reset"
@@ -133,6 +203,7 @@ begin
   tx_tail := 0;
   head_sync := 0;
   noc_cycles := 0;
+  still := 0;
 end;
 
 -- One lane_clk cycle. The ack and the replay decision come from the
@@ -150,7 +221,9 @@ ruleset replay: boolean do
     next_head: pointer_t;
     data_sent: boolean;
     entry: tx_entry_t;
+    before: path_t;
   begin
+    before := path();
     next_acked := (acked + advance) % SEQ_SIZE;
     next_sent := sent;
     next_head := tx_head;
@@ -191,6 +264,7 @@ ruleset replay: boolean do
     tail_sync := tx_tail;
 
     noc_cycles := 0;
+    count_stall(before);
   end;
 end;
 end;
@@ -207,7 +281,10 @@ ruleset second_read: boolean do
     available: seq_t;
     reads: count_t;
     entry: tx_entry_t;
+    before: path_t;
   begin
+    before := path();
+
     -- ack from the RX FIFO frees replay entries
     if beyond(ack_sync, top_ack) then
       if distance(top_ack, send_seq) < distance(top_ack, ack_sync) then
@@ -288,6 +365,7 @@ ruleset second_read: boolean do
     end;
 
     noc_cycles := noc_cycles + 1;
+    count_stall(before);
   end;
 end;
 end;

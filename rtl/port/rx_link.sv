@@ -186,6 +186,9 @@ module rx_link (
   logic       announced;
   logic       header_since_up;
   logic       restart_armed;
+  logic       applied;
+  logic [16:0] up_wait;
+  logic       up_timeout;
   logic [4:0] bad_run;
   logic       apply_restart;
   logic       go_up;
@@ -195,12 +198,13 @@ module rx_link (
   assign replay_wanted    = link_up & (nak_taken | timer_fire | pending);
   assign stall_count_next = ack_moved ? 2'd0 : stall_count;
   assign stalled          = replay_wanted & (guard == 3'd0) & (stall_count_next == 2'd3);
-  assign drop             = link_up & ((bad & (bad_run == 5'd7)) | (good_marker & (~far_ready | header_since_up)) | stalled);
+  assign up_timeout       = ~header_since_up & (up_wait > {timer_limit, 1'b0});
+  assign drop             = link_up & ((bad & (bad_run == 5'd7)) | (good_marker & (~far_ready | header_since_up)) | stalled | up_timeout);
   assign do_replay        = replay_wanted & (guard == 3'd0) & ~drop;
 
-  assign apply_restart = ~link_up & good_marker & far_restart & ~restart_seen & restart_armed;
+  assign apply_restart = ~link_up & good_marker & far_restart & restart_armed;
   assign go_up         = ~link_up & announced & good_marker & far_ready & (~restart | far_restart_seen);
-  assign restart_end   = go_up & (restart | restart_seen | apply_restart);
+  assign restart_end   = go_up & (restart | applied | apply_restart);
   assign epoch_next    = {epoch[0], ~epoch[1]};
 
   assign filter_written = do_replay | go_up;
@@ -242,13 +246,36 @@ module rx_link (
       if (good_marker && good_markers != 2'd2) begin
         good_markers <= good_markers + 2'd1;
       end
-      if (apply_restart) begin
+      if (good_marker && far_restart) begin
         restart_seen <= 1'b1;
       end
       if (go_up) begin
         link_up <= 1'b1;
         bad_run <= '0;
       end
+    end
+  end
+
+  // A far restart is applied once. Its markers can still arrive in a later
+  // training, where they only set restart_seen, so that a far end whose own
+  // view of our restart_seen marker was lost can still come up. Only a
+  // training that applied a restart (or our own) ends in a restart entry.
+  always_ff @(posedge clk) begin
+    if (phy_reset || link_reset || drop || go_up) begin
+      applied <= 1'b0;
+    end else if (apply_restart) begin
+      applied <= 1'b1;
+    end
+  end
+
+  // An up link that gets no header from the far end within twice the replay
+  // timer drops again, because the far end may still be training on our lost
+  // ready markers.
+  always_ff @(posedge clk) begin
+    if (phy_reset || link_reset || !link_up || header_since_up) begin
+      up_wait <= '0;
+    end else if (!up_timeout) begin
+      up_wait <= up_wait + 17'd1;
     end
   end
 
