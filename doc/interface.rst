@@ -452,8 +452,11 @@ Where requests meet
        stands.
    * - REPLAY_TIMER
      - write while flits are unacknowledged
-     - The order is free. A running count is compared with the old or the
-       new value.
+     - The lane domain reads the register without a synchronizer, so it
+       should be written while CONTROL.link enable is 0. A write while the
+       link is up can compare a running count with a mix of the old and new
+       bits for one cycle, which at worst starts one replay early or late.
+       That costs bandwidth only, because the far end drops duplicates.
    * - NOC_STATUS[11:8]
      - overflow and NoC reset in one cycle
      - The reset wins.

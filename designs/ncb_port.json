@@ -1,0 +1,124 @@
+{
+  "top": "ncb_port",
+  "files": [
+    "rtl/common/crc32_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/port/async_fifo.sv",
+    "rtl/port/credit_sync.sv",
+    "rtl/port/lane_align.sv",
+    "rtl/port/lane_clock_switch.sv",
+    "rtl/port/lane_deskew.sv",
+    "rtl/port/lane_reset_control.sv",
+    "rtl/port/noc_reset_handshake.sv",
+    "rtl/port/port_registers.sv",
+    "rtl/port/replay_request_sync.sv",
+    "rtl/port/ring_node.sv",
+    "rtl/port/rx_framer.sv",
+    "rtl/port/rx_link.sv",
+    "rtl/port/tx_builder.sv",
+    "rtl/port/ncb_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "noc_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_clk_a",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "lane_clk_b",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "noc_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ncb_tb",
+    "files": [
+      "rtl/macro_models/fakeram_256x128.v",
+      "rtl/macro_models/fakeregfile_128x64.v",
+      "rtl/sram/sram_sp_256x128.sv",
+      "rtl/sram/sram_tp_128x64.sv",
+      "rtl/top/top_registers.sv",
+      "rtl/top/noc_ingress.sv",
+      "rtl/top/noc_credit.sv",
+      "rtl/top/retry_exec.sv",
+      "rtl/top/replay_write_queue.sv",
+      "rtl/top/replay_buffer.sv",
+      "rtl/top/link_packer.sv",
+      "rtl/top/rx_buffer.sv",
+      "rtl/top/noc_egress.sv",
+      "rtl/top/port_engine.sv",
+      "rtl/top/ncb_top.sv",
+      "model/ncb_model_pkg.sv",
+      "tb/ncb_bench_pkg.sv",
+      "tb/ncb_noc_agent.sv",
+      "tb/ncb_lane_channel.sv",
+      "tb/ncb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 35,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency_full +seed=2",
+      "+test=latency_half +seed=3",
+      "+test=errors +seed=4",
+      "+test=slip +seed=5",
+      "+test=resets +seed=6",
+      "+test=rate +seed=7",
+      "+test=registers +seed=8 +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ncb_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ncb_port/config.mk",
+    "sdc": [
+      "constraints/ncb_port/flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
