@@ -8,6 +8,11 @@ requests collide. The make target fails when a run reports an error, when its
 log has no verdict, or when it runs past five minutes. Each run uses four
 threads.
 
+``make -C protocol`` runs the message model four times, with NoC resets at end
+0 or at end 1, each once for safety and once for recovery, and the pipeline
+model once. ``make -C protocol restart-number`` repeats the four message model
+runs with the restart number proposed under `Findings`_.
+
 Message model
 -------------
 
@@ -18,7 +23,7 @@ the lane domain's retry state (ack ``A``, sent pointer ``N``, epoch, nak
 filter, replay count and replay request). End 1 holds the receiver (expected
 sequence, nak state, receive buffer, dequeue counts and the latched free
 slots). Both ends run the training rules with ready, the rule on their own
-ready markers, restart, restart_seen and the restart ignore flag.
+ready markers, restart, restart_seen, the armed flag and the link-up timeout.
 
 Data flows from end 0 to end 1 only. End 1 answers with idle flits that carry
 its ack, nak and credits. The reverse direction is the mirror image and is
@@ -26,6 +31,15 @@ not modeled. The channel can lose any flit or corrupt a flit towards end 1,
 either end can lose lock at any time, and NoC resets hit one end. The replay
 timer fires at any time while ``A != N``, and an up end that has not yet
 received a good data or idle flit can time out and retrain at any time.
+
+The restart rules are those of the specification. A training port applies a
+far restart at a good marker with restart set, if it is armed. At end 1 that
+sets the expected sequence to 0, latches the free slots and restarts the
+dequeue count, and at either end it clears the armed flag. Every good marker
+with restart set that arrives in training sets restart_seen, whether it was
+applied or not. A good marker with restart clear, or a good data or idle
+flit, arms the port again. End 0 writes a restart entry when it goes up only
+if that training applied a far restart or end 0 restarted itself.
 
 .. list-table:: Message model sizes
    :header-rows: 1
@@ -42,6 +56,9 @@ received a good data or idle flit can time out and retrain at any time.
    * - Cumulative credit count
      - 6 bits
      - modulo 4
+   * - Receive slots per VC and credit count, recovery runs
+     - 32, 6 bits
+     - 1, modulo 2
    * - NoC flits per link flit
      - 3
      - 2
@@ -74,10 +91,15 @@ The cuts leave out the following:
 - The packer takes every flit that is ready, up to a full link flit. Other
   packings still occur, because ingress interleaves with the packer in
   any order.
-- NoC resets of both ends in one run are left out of ``make``. A run with
-  both took 17,987,003 states and 204 s and found no error, which is too close
-  to the limit on a shared machine. Every finding below that involves a
-  restart needs only one end to reset.
+- End 0 sends no idle flits, so end 1 is confirmed and armed only by data
+  flits. Traces in which an idle flit from end 0 arms end 1 are not covered.
+- NoC resets of both ends in one run are left out of ``make``. With the
+  restart number, a run with both found no error in 23,082,527 states, but
+  it took 311 s, which is past the limit. Every finding below that involves
+  a restart needs only one end to reset.
+- The recovery runs use one receive slot per VC. At two slots the search
+  alone takes about four minutes, and the liveness proof that follows runs
+  on one thread and takes several times as long.
 
 Three encodings shrink the state space without losing behavior:
 
@@ -89,9 +111,20 @@ Three encodings shrink the state space without losing behavior:
   the dequeues that have not yet crossed to the lane domain.
 - Dead fields are undefined: unused flit and FIFO fields, the replay request
   once the top has taken it, ``N`` and the nak filter start while training,
-  the contents of stale TX FIFO entries (only their epoch is kept, so a
-  stale entry that were ever sent would fail on an undefined read), and end
-  1's latched free slots once both ends are up.
+  and the contents of stale TX FIFO entries (only their epoch is kept, so a
+  stale entry that were ever sent would fail on an undefined read).
+
+End 1's latched free slots are kept while both ends are up. A port that is
+not armed does not latch them again, so a later restart entry can take the
+value of an earlier restart (see `Findings`_).
+
+With the restart number, a port keeps only whether it has applied the far
+end's current number, not the number itself. This is exact because the
+number moves on only at a reset after a link-up, and a link-up of a port
+that restarted needs the far end's echo of its current number. The far end
+then holds either no number or the current one. A run with absolute numbers
+and an invariant for this passed with resets at either end (20,727,730 and
+12,559,902 states). It is not committed.
 
 Properties checked:
 
@@ -109,6 +142,8 @@ Properties checked:
   flit at end 0, a data flit outside the window, an ack beyond the last flit
   assigned, a restart that would grant below zero, a replay request taken
   twice).
+* In the recovery runs, the link recovers once the faults stop (see
+  `Deadlock`_).
 
 Pipeline model
 --------------
@@ -168,21 +203,26 @@ In the pipeline model, the stall check above is the deadlock check. Every
 rule there is a clock step, and a state in which waiting flits can't move is
 one whose steps change nothing but the clock counts.
 
-The message model has no deadlock check in ``make``. Rumur's own check only
-finds states without an enabled rule, and the fault rules are always
-enabled. ``make -C protocol recovery`` runs the message model, with NoC
-resets at end 1, with a switch that lets the faults stop at any point, and
-checks that from every reachable state the link can still come up, return
-every credit and have every flit acknowledged. It fails on the current
-restart rule (see `Findings`_), so it is not part of ``make``. Note that
-rumur's liveness check asks only that such a path exists. A livelock, in
-which the scheduling of the steps keeps traffic back for ever, is not
-checked by either model.
+Rumur's own deadlock check only finds states without an enabled rule, and
+the fault rules of the message model are always enabled. The recovery runs
+(``make -C protocol recovery`` runs just these two) add a rule that stops
+the faults at any point, and a liveness property. From every state after
+the faults stopped, a state must be reachable in which both ends are up,
+the upstream NoC holds no credit and may grant every receive slot, the
+receive buffer is empty, every flit is acknowledged and both FIFOs are
+empty. A state before the faults stop needs no proof of its own, because
+its successor through the stop rule is checked. This halves the work of
+rumur's final proof, which runs on one thread.
+
+Note that rumur's liveness check asks only that such a path exists. A
+livelock, in which the scheduling of the steps keeps traffic back for ever,
+is not checked by either model.
 
 Planted bugs
 ------------
 
-Each check was seen to fail once. The planted bugs are not committed.
+Each check was seen to fail once. The planted bugs are not committed. The
+message model rows name the run whose constants were used.
 
 .. list-table::
    :header-rows: 1
@@ -202,32 +242,52 @@ Each check was seen to fail once. The planted bugs are not committed.
    * - pipeline
      - The TX FIFO's read pointer never crosses to noc_clk.
      - ``waiting flits stalled`` after 3,846 states.
-   * - message
+   * - message, reset0
      - The top rewinds to ``E`` even where its ack pointer has passed it.
-     - Error after 60,991 states in 23 steps. Flit 0 is sent, the timer
-       replays from 0, the ack 1 reaches the top and frees entry 0, and the
-       top then rewinds to 0. The send pointer leaves the replay buffer.
-   * - message
+     - ``send pointer inside the replay buffer`` fails after 13,618 states
+       in 26 steps. An ack reaches the top before the replay request, frees
+       entry ``E``, and the top then rewinds to it.
+   * - message, reset0
      - The nak filter keeps the start of an earlier replay.
-     - No error, with the same state count as the correct model. While the
-       filter is set no ack has moved ``A``, so every replay in that time
-       starts at the same ``E``. A wrong filter only adds replays, which the
-       message model accepts, so the filter is checked by the testbench.
-   * - message
-     - A far restart is applied at every restart marker (no ignore flag).
-     - Error after 47,557 states in 19 steps, with NoC resets at end 1.
-       Both ends go up after the restart and then time out. End 1's trailing
-       restart marker reaches end 0 in its new training, end 0 applies it
-       again and writes a second restart entry, whose free slots come from
-       a marker of the old training (an undefined read).
+     - No error, with the same 12,533,899 states as the correct model.
+       While the filter is set no ack has moved ``A``, so every replay in
+       that time starts at the same ``E``. A wrong filter only adds replays,
+       which the message model accepts, so the filter is checked by the
+       testbench.
+   * - message, reset1
+     - A far restart is applied at every restart marker (no armed flag).
+     - ``upstream credits within the far end's free slots`` fails after
+       166,239 states in 28 steps. Both ends go up after end 1's restart,
+       and end 0 times out before end 1's first idle flit arrives. End 1's
+       trailing restart marker reaches end 0 in its new training, and end 0
+       applies it again. Its second restart entry grants two credits while
+       end 1 holds flit 0.
+   * - message, recovery1
+     - restart_seen is set only when a restart is applied (the earlier rule).
+     - ``traffic drains once faults stop`` is violated, after 2,084,464
+       states and 49 s. End 1 takes a NoC reset, end 0 applies it and goes
+       up on end 1's ready marker before end 1 has received a marker with
+       restart_seen. Once the faults stop, end 0 times out and retrains, is
+       not armed, and never sets restart_seen again, so end 1 never goes up.
+   * - message, number.reset1
+     - The restart number without its echo (restart_seen alone lets a
+       restarted port go up).
+     - ``flit delivered out of order or twice`` fails after 1,349,205 states
+       in 35 steps. End 1's restart marker from before its second NoC reset
+       still reaches end 0 and sets restart_seen. End 1 goes up on it, the
+       markers of the second reset are lost, and end 0 replays flit 0 into
+       end 1's new NoC.
    * - make
      - The pipeline model with the packer bug, and a time limit of 5 s.
      - The target fails on the error, and on the time-out.
+   * - make
+     - A run whose constant is missing from the model (``reset0=FOO=1``).
+     - The model file is not written and the target fails.
 
 Results
 -------
 
-.. list-table:: Runs of ``make -C protocol`` (4 threads, shared machine)
+.. list-table:: Runs of ``make -k -C protocol`` (4 threads, shared machine)
    :header-rows: 1
 
    * - Run
@@ -235,29 +295,68 @@ Results
      - Rules fired
      - Time
      - Result
-   * - link_messages, NoC resets at end 0
-     - 9,595,599
-     - 77,833,675
-     - 121 s
+   * - link_messages.reset0
+     - 12,533,899
+     - 101,837,066
+     - 142 s
      - no error found
-   * - link_messages, NoC resets at end 1
-     - 5,767,096
-     - 44,883,318
-     - 67 s
-     - no error found
+   * - link_messages.reset1
+     - 351,685
+     - 2,087,176
+     - 3 s
+     - ``flit delivered out of order or twice`` in 30 steps
+   * - link_messages.recovery0
+     - 1,857,150
+     - 12,094,564
+     - 42 s
+     - liveness violated
+   * - link_messages.recovery1
+     - 363,285
+     - 1,747,282
+     - 3 s
+     - ``flit delivered out of order or twice`` in 28 steps
    * - replay_pipeline
      - 10,327,210
      - 37,873,476
      - 68 s
      - no error found
-   * - link_messages, recovery (``make -C protocol recovery``)
-     - 11,534,192
-     - 77,275,205
-     - 350 s (no time limit)
-     - liveness violated
 
-The times vary with the load on the machine. The pipeline model took 34 s
-for the same states when the machine was less busy.
+.. list-table:: Runs of ``make -C protocol restart-number``
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - link_messages.number.reset0
+     - 11,833,401
+     - 96,498,985
+     - 136 s
+     - no error found
+   * - link_messages.number.reset1
+     - 7,681,425
+     - 61,219,460
+     - 79 s
+     - no error found
+   * - link_messages.number.recovery0
+     - 1,827,994
+     - 11,929,429
+     - 39 s
+     - no error found
+   * - link_messages.number.recovery1
+     - 1,884,102
+     - 12,116,674
+     - 49 s
+     - no error found
+
+The times include the liveness proof and vary with the load on the machine,
+which was running other jobs on most of its cores. The pipeline model took
+34 s for the same states when the machine was less busy. Where a run stops
+at an error, the number of states searched also varies from run to run,
+because four threads search at once. ``make -C protocol`` fails on the two
+findings below that are still open, and ``make -k -C protocol`` runs the
+other models as well.
 
 Findings
 --------
@@ -298,12 +397,39 @@ sender and end 1 as the receiver.
        markers, so it never sets restart_seen again, and end 1, whose
        restart flag is set, never goes up. No fault is needed after the
        reset. Found by the recovery run.
-     - Open. The ignore rule above must not stop a port from acknowledging
-       a restart that the far end is still waiting for. One way is a
-       restart number bit in the marker, toggled at each NoC reset. A port
-       applies a restart whose number differs from the last one it applied,
-       and for a number that it has already applied it sets restart_seen
-       and changes nothing else. This has not been run.
+     - Every good restart marker in training sets restart_seen, applied or
+       not, as the specification now says. The recovery run fails on the
+       earlier rule (see `Planted bugs`_). With the current rule it stops
+       earlier, at the next case.
+   * - Second NoC reset before the first header
+     - End 1 takes a NoC reset. End 0 applies it, goes up on end 1's ready
+       marker and writes a restart entry, and end 1 goes up on end 0's
+       marker. End 0 sends flit 0 and drops to training before end 1's
+       first idle flit reaches it (the link-up timeout in the run, and a
+       loss of lock has the same effect). End 1 accepts flit 0 and takes a
+       second NoC reset, which loses flit 0 with its NoC. End 0 has seen no
+       header and no marker with restart clear since it applied the first
+       restart, so it is not armed, and the new restart markers only set
+       restart_seen. Both ends go up, end 0 without a restart entry, and
+       end 0 replays from ``A = 0``. End 1's new NoC receives flit 0 a
+       second time. No channel fault is needed. Found by the reset1 run in
+       30 steps.
+     - Open. The restart number below fixes it.
+   * - Restart answered for an earlier reset
+     - End 0 takes a NoC reset, end 1 applies it and both go up. End 0
+       sends flit 0 and takes a second NoC reset. Flit 0 still reaches end
+       1, which accepts and dequeues it and then loses lock. End 1 applies
+       the second restart and latches 0 free slots, because the dequeue has
+       not crossed to the lane domain yet. End 0 goes up on that marker,
+       times out, and takes a third NoC reset while end 1 is still in the
+       same training. End 0's last marker before the reset had restart
+       clear, so end 1 is armed again. End 1's next marker still carries
+       restart_seen from the second restart and 0 free slots, and end 0
+       goes up on it with a restart entry of 0 free slots. Only then does
+       end 1 apply the third restart, which latches 1 free slot and
+       restarts its dequeue count. The credit of flit 0 never comes back.
+       Found by the recovery0 run.
+     - Open. The restart number below fixes it.
    * - Flits older than a NoC reset
      - End 0 sends a ready marker and flit 0, then takes a NoC reset. Both
        are still on the wire. End 1 goes up on the old marker and accepts
@@ -350,10 +476,50 @@ sender and end 1 as the receiver.
        ready markers, which end 1 ignores while up. With no traffic from
        end 1, no timer runs and the link never comes up.
      - An up port ignores ready markers only until its first good data or
-       idle flit. After that, a good marker drops it to training. The
-       models also let an up port that has received no good data or idle
-       flit time out and retrain. The specification does not give this
-       timeout yet, and without it the half-up link stays as it is.
+       idle flit. After that, a good marker drops it to training. An up
+       port that has received no good data or idle flit within twice the
+       replay timer drops to training too. In the models this timeout may
+       fire at any time before the first such flit.
+   * - Free slots from an earlier restart
+     - End 0 takes a second NoC reset while end 1 is not armed, so end 1
+       does not latch its free slots again. End 0's restart entry takes the
+       value that end 1 latched at the first restart.
+     - Correct, because ``base`` was latched at the same time, and every
+       dequeue since then reaches the top as a credit. The model keeps the
+       latched free slots for this case.
+
+Restart number
+~~~~~~~~~~~~~~
+
+The two open cases have one cause. A restart marker does not tell which NoC
+reset it belongs to, and restart_seen does not tell which restart it
+answers. We propose a restart number in the markers, in place of the armed
+flag:
+
+- Each port keeps a restart number bit and sends it in its markers (for
+  example in bit 307). At a NoC reset the number moves on only if the port
+  has been up since its previous NoC reset, which is when its restart flag
+  is clear.
+- A training port applies a far restart when the marker's number differs
+  from the number it applied last, or when it has applied none since its
+  own NoC reset. Every good restart marker in training still sets
+  restart_seen.
+- Markers carry the number last applied next to restart_seen (for example
+  in bit 308). A port whose restart flag is set goes up only on a marker
+  with restart_seen set and its own current number in that field.
+
+A port goes up after its own restart only once the far end has applied its
+current number, and only then can the number move on. So the far end holds
+either no number or the current one, and one bit never wraps round to a
+number that the far end applied earlier. With a second NoC reset before the
+first header, end 1's second reset moves the number on and end 0 applies it.
+With a restart answered for an earlier reset, end 0's third reset moves the
+number on, and end 1's marker that answers the second restart no longer
+brings end 0 up. The runs of ``make -C protocol restart-number`` pass (see
+`Results`_). The specification and the RTL do not have this yet.
+
+Other decisions
+~~~~~~~~~~~~~~~
 
 Two further decisions are taken by the message model where the
 specification is silent. Applying a far restart also clears the receiver's

@@ -378,6 +378,17 @@ slots are ``32 - (received - base)``, where ``received`` counts flits accepted
 on the VC. Markers carry the latched value. A port that restarted itself
 latches 32. The credit field of every header is ``dequeued - base``.
 
+Two sequences with a second NoC reset inside one restart are still wrong,
+as the message model shows (see the protocol models document). If the far
+end drops back to training before any header of ours has arrived and we
+are then reset again, it doesn't apply the second restart and can deliver
+one flit twice. If we are reset twice while the far end stays in one
+training, we can go up on its answer to the first restart, with free slots
+counted before the second, and one credit is lost. The fix planned is a
+restart number in the markers, which the model passes with. Until it is in,
+these rest on a second NoC reset not following the first within one
+training.
+
 The protocol models assume, and the testbench checks, that a training lasts
 far longer than the few cycles in which the top takes a replay request or a
 restart entry, so restart entries never pile up in the RX FIFO, and that a

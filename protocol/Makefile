@@ -8,30 +8,39 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -std=c11 -O2 -mcx16
 
-# The message model runs once with NoC resets at end 0 and once at end 1
-MODELS := link_messages.reset0 link_messages.reset1 replay_pipeline
+# Constants of each message model run
+reset0    := NOC_RESET_END=0
+reset1    := NOC_RESET_END=1
+recovery0 := NOC_RESET_END=0 RECOVERY=true SLOTS=1 CREDIT_SIZE=2
+recovery1 := NOC_RESET_END=1 RECOVERY=true SLOTS=1 CREDIT_SIZE=2
 
-.PHONY: all recovery clean
+RUNS := reset0 reset1 recovery0 recovery1
+MODELS := $(RUNS:%=link_messages.%) replay_pipeline
+
+.PHONY: all recovery restart-number clean
 .SECONDARY:
 all: $(MODELS:%=$(BUILD)/%.pass)
 
-# Traffic must drain once faults stop. This run is not part of all, because
-# it fails on the restart rule of the specification (see the models document).
-recovery: $(BUILD)/link_messages.recovery.pass
+recovery: $(BUILD)/link_messages.recovery0.pass $(BUILD)/link_messages.recovery1.pass
+
+# The same message model runs with restart numbers in the markers
+restart-number: $(RUNS:%=$(BUILD)/link_messages.number.%.pass)
 
 $(BUILD)/replay_pipeline.m: replay_pipeline.m
 	@mkdir -p $(BUILD)
 	cp $< $@
 
-$(BUILD)/link_messages.reset%.m: link_messages.m
+# A constant that is not found in the model stops the run.
+$(BUILD)/link_messages.%.m: link_messages.m
 	@mkdir -p $(BUILD)
-	sed 's/^  NOC_RESET_END: .*;/  NOC_RESET_END: $*;/' $< > $@
-	@grep -q "^  NOC_RESET_END: $*;" $@ || { echo "NOC_RESET_END not set in $@"; exit 1; }
-
-$(BUILD)/link_messages.recovery.m: link_messages.m
-	@mkdir -p $(BUILD)
-	sed 's/^  NOC_RESET_END: .*;/  NOC_RESET_END: 1;/; s/^  RECOVERY: .*;/  RECOVERY: true;/' $< > $@
-	@grep -q "^  RECOVERY: true;" $@ || { echo "RECOVERY not set in $@"; exit 1; }
+	@test -n "$($(lastword $(subst ., ,$*)))" || { echo "no run named $*"; exit 1; }
+	cp $< $@.tmp
+	@for setting in $($(lastword $(subst ., ,$*))) $(if $(findstring number.,$*),RESTART_NUMBER=true); do \
+	  name=$${setting%=*}; value=$${setting#*=}; \
+	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $@.tmp; \
+	  grep -q "^  $$name: $$value;" $@.tmp || { echo "$$name not set in $@"; rm -f $@.tmp; exit 1; }; \
+	done
+	mv $@.tmp $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<

@@ -20,6 +20,9 @@ const
   -- faults stop at some point and traffic must then drain
   RECOVERY: false;
 
+  -- restart number in the markers instead of the armed flag
+  RESTART_NUMBER: false;
+
 type
   seq_t: 0..SEQ_SIZE-1;
   vc_t: 0..VC_COUNT-1;
@@ -50,6 +53,7 @@ type
     restart: boolean;
     restart_seen: boolean;
     free: array[vc_t] of slot_count_t;
+    seen_current: boolean;
   end;
 
   tx_entry_t: record
@@ -83,8 +87,9 @@ type
     ready: boolean;
     ready_sent: boolean;
     restart_seen: boolean;
-    restart_ignored: boolean;
+    armed: boolean;
     confirmed: boolean;
+    applied_current: boolean;
   end;
 
 var
@@ -117,6 +122,7 @@ var
   filter_set: boolean;
   filter_start: seq_t;
   replays: 0..REPLAY_LIMIT-1;
+  restart_applied: boolean;
 
   -- end 1
   expected: seq_t;
@@ -162,6 +168,9 @@ begin
   flit.ready := training[sender].ready;
   flit.restart := training[sender].restart;
   flit.restart_seen := training[sender].restart_seen;
+  if RESTART_NUMBER & training[sender].restart_seen then
+    flit.seen_current := training[sender].applied_current;
+  end;
   if sender = 1 then
     flit.free := free_latched;
   end;
@@ -307,6 +316,7 @@ begin
   training[e].restart_seen := false;
   training[e].confirmed := false;
   if e = 0 then
+    restart_applied := false;
     undefine sent;
     filter_set := false;
     undefine filter_start;
@@ -356,9 +366,14 @@ end;
 -- Far restart
 procedure apply_restart(e: end_t);
 begin
-  training[e].restart_seen := true;
-  training[e].restart_ignored := true;
-  if e = 1 then
+  if RESTART_NUMBER then
+    training[e].applied_current := true;
+  else
+    training[e].armed := false;
+  end;
+  if e = 0 then
+    restart_applied := true;
+  else
     expected := 0;
     nak_state := false;
     for v: vc_t do
@@ -375,7 +390,7 @@ procedure go_up(e: end_t; flit: link_flit_t);
 var entry: rx_entry_t;
 begin
   if e = 0 then
-    if training[0].restart | training[0].restart_seen then
+    if training[0].restart | restart_applied then
       start_replay(0, true);
       undefine entry;
       entry.kind := RESTART;
@@ -386,16 +401,30 @@ begin
       start_replay(acked, false);
     end;
   end;
-  -- Once both ends are up, end 1's free slots are read again only after a
-  -- new restart, which latches them afresh.
-  if training[1 - e].phase = UP then
-    undefine free_latched;
-  end;
   training[e].phase := UP;
   training[e].restart := false;
   training[e].ready_sent := false;
   training[e].restart_seen := false;
   training[e].confirmed := false;
+  if e = 0 then
+    restart_applied := false;
+  end;
+end;
+
+-- An end that restarted goes up only on a marker with restart_seen, and
+-- with restart numbers only on one that echoes its current number
+function restart_answered(e: end_t; flit: link_flit_t): boolean;
+begin
+  if !training[e].restart then
+    return true;
+  end;
+  if !flit.restart_seen then
+    return false;
+  end;
+  if RESTART_NUMBER then
+    return flit.seen_current;
+  end;
+  return true;
 end;
 
 -- Markers, either end
@@ -409,16 +438,24 @@ begin
   end;
 
   -- Restart markers sent before the far end went up can still arrive in a
-  -- later training, so a far restart is applied once and then ignored until
-  -- the far end is seen without it.
-  if !flit.restart then
-    training[e].restart_ignored := false;
-  elsif !training[e].restart_ignored then
-    apply_restart(e);
+  -- later training. They set restart_seen again, but the restart itself is
+  -- applied once, until the far end is seen without it or, with restart
+  -- numbers, until its number moves on.
+  if flit.restart then
+    if RESTART_NUMBER then
+      if !training[e].applied_current then
+        apply_restart(e);
+      end;
+    elsif training[e].armed then
+      apply_restart(e);
+    end;
+    training[e].restart_seen := true;
+  elsif !RESTART_NUMBER then
+    training[e].armed := true;
   end;
 
   if training[e].ready & training[e].ready_sent & flit.ready
-     & (!training[e].restart | flit.restart_seen) & top_settled(e) then
+     & restart_answered(e, flit) & top_settled(e) then
     go_up(e, flit);
   else
     training[e].ready := true;
@@ -434,7 +471,9 @@ begin
     receive_marker(0, flit);
   case BAD:
   case IDLE:
-    training[0].restart_ignored := false;
+    if !RESTART_NUMBER then
+      training[0].armed := true;
+    end;
     if training[0].phase = UP then
       training[0].confirmed := true;
       if beyond(flit.ack, acked) then
@@ -492,7 +531,9 @@ begin
       nak_state := true;
     end;
   case DATA:
-    training[1].restart_ignored := false;
+    if !RESTART_NUMBER then
+      training[1].armed := true;
+    end;
     if training[1].phase = UP then
       training[1].confirmed := true;
       offset := distance(flit.seq, expected);
@@ -531,6 +572,24 @@ begin
 end;
 
 -- NoC resets
+-- Restart numbers are kept relative to the sender's current one, so a port
+-- only records whether it has applied the far end's current restart. The
+-- number moves on at a reset only when the port has been up since its last
+-- reset. A far end then holds either no number or the current one, and the
+-- move makes its record stale.
+procedure restart_link(e: end_t);
+begin
+  enter_training(e);
+  if RESTART_NUMBER then
+    if !training[e].restart then
+      training[1 - e].applied_current := false;
+    end;
+    training[e].applied_current := false;
+  end;
+  training[e].restart := true;
+  training[e].armed := true;
+end;
+
 procedure reset_source();
 begin
   discard_buffer();
@@ -551,9 +610,7 @@ begin
   undefine request_seq;
   undefine request_restart;
   acked := 0;
-  enter_training(0);
-  training[0].restart := true;
-  training[0].restart_ignored := false;
+  restart_link(0);
 end;
 
 procedure reset_sink();
@@ -566,9 +623,7 @@ begin
     credit_count[v] := 0;
     free_latched[v] := SLOTS;
   end;
-  enter_training(1);
-  training[1].restart := true;
-  training[1].restart_ignored := false;
+  restart_link(1);
 end;
 
 startstate "both ends after reset"
@@ -579,6 +634,10 @@ begin
   end;
   next_tag := 0;
   faults_off := false;
+  -- neither end has been up, so no restart number moves
+  for e: end_t do
+    training[e].restart := true;
+  end;
   reset_source();
   reset_sink();
   training[0].restart := false;
@@ -868,8 +927,12 @@ begin
          & tx_count = 0 & rx_count = 0 & top_epoch = 0 & !restart_wait;
 end;
 
+-- A state before the faults stop reaches a drained state through its own
+-- "faults stop" successor, so only the states after it need the proof. This
+-- keeps the final liveness search, which runs on one thread, to half of the
+-- states.
 liveness "traffic drains once faults stop"
-  !RECOVERY | (faults_off & drained());
+  !RECOVERY | !faults_off | drained();
 
 invariant "upstream credits within the far end's free slots"
   forall v: vc_t do

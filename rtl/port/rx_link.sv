@@ -203,7 +203,7 @@ module rx_link (
   assign do_replay        = replay_wanted & (guard == 3'd0) & ~drop;
 
   assign apply_restart = ~link_up & good_marker & far_restart & restart_armed;
-  assign go_up         = ~link_up & announced & good_marker & far_ready & (~restart | far_restart_seen);
+  assign go_up         = ~link_up & ready & announced & good_marker & far_ready & (~restart | far_restart_seen);
   assign restart_end   = go_up & (restart | applied | apply_restart);
   assign epoch_next    = {epoch[0], ~epoch[1]};
 
@@ -298,7 +298,7 @@ module rx_link (
       restart_armed <= 1'b1;
     end else if (apply_restart) begin
       restart_armed <= 1'b0;
-    end else if ((good_marker && !far_restart) || good_header) begin
+    end else if ((good_marker && !far_restart) || (good && !kind[1])) begin
       restart_armed <= 1'b1;
     end
   end
