@@ -136,7 +136,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
       "+test=latency_full +seed=2",
