@@ -4,7 +4,8 @@ include tools/tools.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1)
 
-.PHONY: all bench synth-port place-port abstract-port picture-port synth-top place-top picture-top \
+.PHONY: all bench ci-lock ci-function ci-early synth-port place-port abstract-port picture-port cts-port route-port \
+        final-port gds-port views-port synth-top place-top picture-top \
         ci ci-flow model clean-port clean-top
 
 all: place-top
@@ -22,6 +23,21 @@ abstract-port:
 picture-port:
 	@$(call LEVEL_MAKE,ncb_port) picture
 
+cts-port:
+	@$(call LEVEL_MAKE,ncb_port) cts
+
+route-port:
+	@$(call LEVEL_MAKE,ncb_port) route
+
+final-port:
+	@$(call LEVEL_MAKE,ncb_port) final
+
+gds-port:
+	@$(call LEVEL_MAKE,ncb_port) gds
+
+views-port:
+	@$(call LEVEL_MAKE,ncb_port) views
+
 # top
 synth-top:
 	@$(call LEVEL_MAKE,ncb_top) synth
@@ -35,7 +51,25 @@ picture-top: abstract-port
 # continuous integration
 # The partition runs through global placement and scan stitching, and its
 # constraints, supplies, floorplan and chains are checked there.
-ci: ci-flow
+SIGNOFF ?= signoff
+CI_DIR := build/ci
+
+ci: ci-lock ci-function ci-flow ci-early
+
+ci-lock:
+	$(SIGNOFF) lock
+
+# testbench, coverage and mutants on the RTL; the partition is tested where
+# it stands in the top's bench
+ci-function:
+	$(SIGNOFF) run signoff/ncb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/ncb_top_function
+	$(SIGNOFF) run signoff/ncb_port.toml --only lock,design,bench --out $(CI_DIR)/ncb_port_function
+
+# constraints and taps of each level before routing: the partition on its
+# stitched placement, the top on its synthesized netlist
+ci-early: ci-flow synth-top
+	$(SIGNOFF) run signoff/ncb_port.toml --early build/ncb_port/6_scan_stitch.def --out $(CI_DIR)/ncb_port_early
+	$(SIGNOFF) run signoff/ncb_top.toml --early build/ncb_top/1_synth.v --out $(CI_DIR)/ncb_top_early
 
 ci-flow:
 	@$(call LEVEL_MAKE,ncb_port) --keep-going ci

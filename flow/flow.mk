@@ -126,3 +126,107 @@ timing: $(REPORT_DIR)/timing.rpt
 abstract: $(B)/abstract/$(LEVEL).lef
 picture: $(REPORT_DIR)/layout.png
 ci: ci-checks check-6_scan_stitch equiv
+
+# clock tree to GDS
+
+include tools/route.mk
+
+# Fast and typical libraries follow the slow set, Vt by Vt.
+corner_libs = $(subst _SS_,_$(2)_,$(call slow_libs,$(1)))
+export FAST_LIB_FILES := $(foreach vt,$(VT_LIST),$(call corner_libs,$(vt),FF))
+export TYPICAL_LIB_FILES := $(foreach vt,$(VT_LIST),$(call corner_libs,$(vt),TT))
+
+CORNER_INPUTS := flow/scripts/corners.tcl $(PNR_HOOKS)
+CTS_VARS := CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
+            CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_DELAY_BUFFER CTS_ROOT_DELAY PORT_BUFFER CLOCK_DATA_PINS FAST_LIB_FILES
+REPAIR_VARS := SETUP_MARGIN HOLD_MARGIN
+ROUTE_VARS := LAYER_ADJUSTMENT CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FILL_VARS := FILL_CELLS
+
+$(eval $(call layout_stage,clock_tree,8_clock_tree,7_detail_place.odb,$(PLACE_VARS) $(CTS_VARS),,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,tree_repair,9_tree_repair,8_clock_tree.odb,$(CTS_VARS) $(REPAIR_VARS),,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,global_route,10_global_route,9_tree_repair.odb,$(ROUTE_VARS) $(REPAIR_VARS),,$(CORNER_INPUTS)))
+# Hold in the sign-off modes
+# The flow SDC holds the crossings free of hold checks, but in shift mode
+# scan_clk turns every crossing into a path of one clock between trees of
+# different latency. Each mode gets a repair session of its own on the global
+# routes, one after the other on the same database.
+# Shift goes first, so that the functional modes have the last word on setup.
+MODE_ORDER := shift full half
+MODE_RUNS := $(foreach mode,$(MODE_ORDER),$(foreach sdc,$(filter %/$(mode).sdc,$(MODE_SDC_FILES)),$(mode):$(sdc)))
+$(B)/11_mode_repair.hash: $(B)/10_global_route.odb FORCE
+	@flow/stamp.sh $@ '$(call values,$(REPAIR_VARS) $(ROUTE_VARS) MODE_RUNS)' $(B)/10_global_route.odb \
+	  $(COMMON_INPUTS) $(CORNER_INPUTS) flow/scripts/mode_repair.tcl
+
+$(B)/11_mode_repair.odb: $(B)/11_mode_repair.hash
+	@echo "mode_repair of $(LEVEL)"
+	@cp $(B)/10_global_route.odb $@
+	@for run in $(MODE_RUNS); do \
+	  mode=$${run%%:*}; \
+	  TIMING_MODE=$$mode TIMING_SDC=$${run#*:} \
+	    $(call run_pnr,flow/scripts/mode_repair.tcl,$(LOG_DIR)/11_mode_repair_$$mode.log) || exit 1; \
+	done
+
+$(eval $(call layout_stage,detail_route,12_detail_route,11_mode_repair.odb,$(ROUTE_VARS),,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,route_repair,13_route_repair,12_detail_route.odb,$(ROUTE_VARS) $(REPAIR_VARS),,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,antenna,14_antenna,13_route_repair.odb,$(ROUTE_VARS),,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,fill,15_fill,14_antenna.odb,$(FILL_VARS),,$(CORNER_INPUTS)))
+
+# Final database, the DEF that sign-off reads, the routed netlist and the
+# timing of every mode and corner on extracted wires.
+FINAL_DIR := $(B)/final
+$(FINAL_DIR)/$(DESIGN_NAME).def: $(B)/15_fill.odb flow/scripts/final.tcl $(CONSTRAINT_FILES) $(CORNER_INPUTS)
+	@echo "final of $(LEVEL)"
+	@mkdir -p $(FINAL_DIR)
+	@$(call run_pnr,flow/scripts/final.tcl,$(LOG_DIR)/16_final.log)
+
+$(REPORT_DIR)/final_timing.rpt: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/final_timing.tcl
+	@echo "final timing of $(LEVEL)"
+	@for run in $(TIMING_RUNS); do \
+	  mode=$${run%%:*}; \
+	  TIMING_MODE=$$mode TIMING_SDC=$${run#*:} \
+	    $(call run_pnr,flow/scripts/final_timing.tcl,$(LOG_DIR)/16_final_timing_$$mode.log) || exit 1; \
+	done
+	@cd $(REPORT_DIR) && for run in $(TIMING_RUNS); do \
+	  mode=$${run%%:*}; echo "mode $$mode"; cat final_timing_$$mode.rpt final_clocks_$$mode.rpt; \
+	done > final_timing.rpt
+	@cat $@
+
+# Sign-off compares the layout with the netlist of synthesis.
+$(B)/synth/$(DESIGN_NAME).v: $(B)/1_synth.v
+	@mkdir -p $(dir $@)
+	@cp $< $@
+
+# GDS of the final DEF with the cells' own layouts, merged by KLayout
+PYTHON_EXE ?= python3
+export GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/merge_gds.py
+	@echo "gds of $(LEVEL)"
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py $< $@ > $(LOG_DIR)/17_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/17_gds.log; exit 1; }
+	@tail -n 3 $(LOG_DIR)/17_gds.log
+
+# Views of the routed level for the one above: an abstract, the GDS, and one
+# timing view per corner, each written in a session with only that corner
+# loaded, so that no view takes another corner's delays.
+VIEW_DIR := $(B)/views
+VIEW_CORNERS := slow typical fast
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/views.tcl $(CONSTRAINT_FILES) $(CORNER_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	@VIEW_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) $(call run_pnr,flow/scripts/views.tcl,$(LOG_DIR)/18_views_$*.log)
+
+$(VIEW_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/abstract_lef.tcl
+	@mkdir -p $(VIEW_DIR)
+	@$(call run_pnr,flow/scripts/abstract_lef.tcl,$(LOG_DIR)/18_views_lef.log)
+
+$(VIEW_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
+	@cp $< $@
+
+.PHONY: cts route final gds views
+cts: $(B)/9_tree_repair.odb
+route: $(B)/14_antenna.odb
+final: $(FINAL_DIR)/$(DESIGN_NAME).def $(REPORT_DIR)/final_timing.rpt $(B)/synth/$(DESIGN_NAME).v
+gds: final $(FINAL_DIR)/$(DESIGN_NAME).gds
+views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).gds \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)

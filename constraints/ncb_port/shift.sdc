@@ -32,3 +32,10 @@ set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Clock switch gates
+# In shift both AND gates see scan_clk on the gated leg and a release flop,
+# clocked by scan_clk too, on the other. The release only moves while the
+# source is held or stopped, which scan shift never does, so the inferred
+# gating check does not apply.
+set_disable_inferred_clock_gating [get_cells {u_clock_switch.u_open_a u_clock_switch.u_open_b}]

@@ -46,3 +46,42 @@ export SCAN_SYNC_FIRST := *.stage1*
 
 # equivalence
 export EQUIV_CLOCKS := lane_clk_a lane_clk_b noc_clk ring_clk scan_clk
+
+# clock tree
+# Clock wires are estimated on M5 and routed from M4 up. The skew limit covers
+# every clock and keeps the port registers near the mean arrival.
+export CLOCK_ROUTING_LAYERS := M4-M6
+export CLOCK_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 20
+export CTS_MAX_SKEW := 40
+export PORT_BUFFER := BUFx2_ASAP7_75t_R
+
+# Root delay, as port:buffers. The lane tree sits behind the test mux and the
+# clock switch, about 150 ps later than the noc tree and 190 ps later than
+# the ring tree at the slow corner. In shift mode all three trees carry
+# scan_clk, so the noc and ring roots get a buffer chain that matches them to
+# the lane tree.
+export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+export CTS_ROOT_DELAY := noc_clk:5 ring_clk:7
+
+# Inputs of clock gates that carry data, never a clock
+export CLOCK_DATA_PINS := u_clock_switch.u_open_a/B u_clock_switch.u_open_b/B
+
+# timing repair, in ps
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 5
+
+# routing
+# Share of each layer's tracks that the global router holds back for pin
+# access and the detailed router.
+export LAYER_ADJUSTMENT := 0.25
+
+# fill
+# Decap cells go in first where they fit, plain fillers close the rest of
+# every row. Each Vt needs its own set, since a gap takes the implant of the
+# cells beside it.
+FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS := $(foreach vt,$(VT_LIST),$(addsuffix _ASAP7_75t_$(call vt_tag,$(vt)),$(FILL_MASTERS)))

@@ -1,0 +1,44 @@
+Runs
+====
+
+One row per run that reached a stage, newest last. Slack is the worst over
+all clocks and modes at the slow corner, in ps, with ideal clocks before the
+clock tree. Area is the placed standard-cell area without the SRAMs and
+partitions. A record of each run that decided something is linked from its
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `first_placement`_
+     - ncb_port
+     - b38db0c
+     - detailed placement
+     - -23.6 (noc_clk)
+     - not recorded
+     - -8.6
+     - not routed
+     - not routed
+     - not recorded
+   * - `first_placement`_
+     - ncb_top
+     - b38db0c
+     - detailed placement
+     - -35.5 (noc_clk, flow SDC); -969.6 (full and half, scan ports)
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+
+.. _first_placement: first_placement.rst
