@@ -24,3 +24,6 @@ run_bench = tools/bench.sh
 # equivalence of the stitched netlist, which the flow writes to
 # build/LEVEL/equiv/in/net.v, against the RTL
 run_equiv = EQUIV_TOOL=$(EQUIV_TOOL) SYNTH_TOOL=$(SYNTH_TOOL) tools/equiv.sh
+
+# SRAM wrapper test in the simulator
+run_sram_test = $(SIM) -F tests/sram/sram_wrapper_tb.f --top sram_wrapper_tb $(SIM_FLAGS)
