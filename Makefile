@@ -4,7 +4,7 @@ include tools/tools.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1)
 
-.PHONY: all bench ci-lock ci-function ci-early synth-port place-port abstract-port picture-port cts-port route-port \
+.PHONY: all bench sram-test ci-lock ci-function ci-early synth-port place-port abstract-port picture-port cts-port route-port \
         final-port gds-port views-port synth-top place-top picture-top \
         ci ci-flow model clean-port clean-top
 
@@ -54,7 +54,7 @@ picture-top: abstract-port
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 
-ci: ci-lock ci-function ci-flow ci-early
+ci: ci-lock sram-test ci-function ci-flow ci-early
 
 ci-lock:
 	$(SIGNOFF) lock
@@ -77,6 +77,10 @@ ci-flow:
 # testbench on the RTL, every run or those whose plusargs contain RUN
 bench:
 	$(run_bench) build/bench/sim $(RUN)
+
+# SRAM wrappers and the project's own SRAM models
+sram-test:
+	$(run_sram_test)
 
 # protocol models
 model:

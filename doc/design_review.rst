@@ -9,9 +9,10 @@ was fixed for it. Rows 19 to 24 were found later, by working cases through the
 fixed specification in the same way.
 
 The last column names the testbench run, or the flow or sign-off run, that
-must show the fix. It says "planned" where that run does not exist yet. The
-RTL and the testbench are still being written, so no row has been closed by a
-run yet.
+must show the fix. It says "planned" where that run does not exist yet.
+Every bench run named here passes on the RTL. The flow and sign-off runs
+named belong to the full pass to GDS, of which only the partition's first
+sign-off has run.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -135,7 +136,8 @@ run yet.
      - Behavioral models of our own with the Liberty pin names, plain overwrite
        and the stated mask polarity.
      - workload run (more than 512 flits per port), and an SRAM wrapper test
-       that writes one address twice and reads during a write (planned)
+       that writes one address twice and reads during a write
+       (``make sram-test``)
    * - 13
      - The top does not fit. 36,804 um2 of top area less 15,730 um2 of macros
        leaves 3,408 um2 at 52% for 17,000 cells and 9,216 side-bit flops. The
@@ -185,7 +187,7 @@ run yet.
      - serious
      - A marker is a separate header kind and is honored only in a framed flit
        with a good CRC.
-     - errors run with payloads equal to each lane's marker (planned)
+     - errors run, with a payload equal to lane 2's marker
    * - 20
      - A rate switch hung when the stopped PLL rested high, because the ICG's
        latch held its enable at 1.
@@ -207,8 +209,9 @@ run yet.
      - serious
      - The far end's markers carry its free slots, latched when its dequeue
        counts restart, and the restarted end grants only those.
-     - resets run (NoC reset of one end while the far end's receive buffer
-       holds flits), message model
+     - message model. The bench resets both ends of a link together, because
+       they share ``noc_rst_n``; a NoC reset of one end needs a second bench
+       with its own instance (planned)
    * - 23
      - At half rate a NoC reset could send a valid header with false credits.
      - serious
