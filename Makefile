@@ -42,10 +42,10 @@ views-port:
 synth-top:
 	@$(call LEVEL_MAKE,ncb_top) synth
 
-place-top: abstract-port
+place-top: views-port
 	@$(call LEVEL_MAKE,ncb_top) place
 
-picture-top: abstract-port
+picture-top: views-port
 	@$(call LEVEL_MAKE,ncb_top) picture
 
 # continuous integration

@@ -104,6 +104,14 @@ foreach {chain clock period} $chain_clocks {
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# Outside shift no function reads scan_in or drives scan_out: the RTL ties
+# scan_out low and the equivalence check compares every other output with the
+# scan enable held at 0. The partition chains cross the whole 610 um die from
+# the north edge to the south edge, which only the shift mode's 10 ns period
+# covers, so these paths are timed in shift mode alone.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 source $here/exceptions.tcl
 
 # Lane clocks behind each partition's switch

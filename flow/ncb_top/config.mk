@@ -3,8 +3,8 @@
 export DESIGN_NAME := ncb_top
 
 # synthesis
-# The partition is a black box here. Its views come from its own placed
-# database (BLOCK_*), and synthesis does not wait for them.
+# The partition is a black box here. Its views come from its own routed
+# layout (BLOCK_*, routed views), and synthesis does not wait for them.
 export RTL_FILES := $(sort $(wildcard rtl/common/*_pkg.sv)) \
                     $(sort $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/port/*.sv rtl/sram/*.sv rtl/top/*.sv)))
 export RTL_INCLUDE_DIRS := $(wildcard rtl/include)
@@ -12,8 +12,8 @@ export RTL_PARAMETERS :=
 export RTL_BLACKBOXES := ncb_port
 export MACRO_LEF_FILES := $(SRAM_LEF_FILES)
 export MACRO_LIB_FILES := $(SRAM_LIB_FILES)
-export BLOCK_LEF_FILES := build/ncb_port/abstract/ncb_port.lef
-export BLOCK_LIB_FILES := build/ncb_port/abstract/ncb_port_slow.lib
+export BLOCK_LEF_FILES := build/ncb_port/views/ncb_port.lef
+export BLOCK_LIB_FILES := build/ncb_port/views/ncb_port_slow.lib
 
 # floorplan
 # Widths across one band, west to east, and the spaces around the partitions.

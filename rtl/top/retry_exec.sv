@@ -51,13 +51,16 @@ module retry_exec (
   end
 
   // ack pointer, moved only forward and never past the next sequence number
+  // Both distances are taken from the new ack and checked against the window
+  // alone, so the two subtractions run side by side instead of feeding a
+  // third compare, which missed noc_clk.
   assign ack_advance = entry_ack - ack_seq;
-  assign ack_limit = next_seq - ack_seq;
+  assign ack_limit = next_seq - entry_ack;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       ack_seq <= 10'd0;
-    end else if (entry_valid && ack_advance <= ack_limit) begin
+    end else if (entry_valid && ack_advance <= 10'd512 && ack_limit < 10'd512) begin
       ack_seq <= entry_ack;
     end
   end
