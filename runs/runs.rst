@@ -41,4 +41,27 @@ row.
      - not routed
      - not recorded
 
+   * - `ncb_port_first_route`_
+     - ncb_port
+     - RTL of 3cb66bb
+     - sign-off (SIGNOFF FAIL)
+     - +12.2 (SS, full and half)
+     - 0
+     - +2.0 (FF); -4.7 ns gating hold in shift
+     - 0
+     - 0
+     - 5,492
+   * - `top_placement`_
+     - ncb_top
+     - 9cee70a
+     - detailed placement
+     - +10.7 (noc_clk, full and half)
+     - 0
+     - -8.6 (ideal clocks)
+     - not routed
+     - not routed
+     - not recorded
+
 .. _first_placement: first_placement.rst
+.. _ncb_port_first_route: ncb_port_first_route.rst
+.. _top_placement: top_placement.rst

@@ -1,41 +1,74 @@
 # Rinkite-NCB
 
+<img src="doc/images/ncb_top_placed.png" alt="ncb_top after detailed placement, north up" width="120" align="right">
+
 Rinkite-NCB is a four-port link bridge between an FPGA's NoC and a
 neighbouring FPGA. Each port bonds four 64-bit lanes from a transceiver
 quad, frames 512-bit link flits with a CRC-32, and runs go-back-N retry and
 credit tunneling for eight virtual channels, so one port carries 96 Gb/s of
 NoC payload at the full lane rate. It is built in ASAP7 for a 1.0 GHz NoC
 clock at SS, 0.63 V, 100 C, as a partition `ncb_port` placed four times
-under a top `ncb_top` that holds the NoC engines and all 24 SRAMs.
-
-<img src="doc/images/ncb_top_placed.png" alt="ncb_top after detailed placement, north up" width="120" align="right">
+under a top `ncb_top` that holds the NoC engines and all 24 SRAMs. The
+picture shows the placed top: four partitions on the east edge, and west of
+each its band with two replay banks and four register files.
 
 The design is described in `doc/specification.rst` (the specification,
 with floorplan and clocking), `doc/interface.rst` (ports and registers),
 `doc/integration.rst`, `doc/design_review.rst` and `doc/protocol_models.rst`.
+Run records are in `runs/`.
 
 ## Status
 
-Not signed off. The design is at its trial netlist: RTL, testbench,
-constraints and the flow through detailed placement. Figures below come from
-commit FIGURES_COMMIT.
+**Not signed off.** The RTL, testbench, protocol models, three-mode
+constraints and the flow of both levels through detailed placement are in
+place, and the partition has been routed to GDS and through one whole
+sign-off run. The top has not been routed yet. The RTL is not frozen.
 
-TARGETS_TABLE
+| Target | Specification | Measured | Where from | State |
+|---|---|---|---|---|
+| Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s | bench `workload`, commit 983c884 | met on RTL |
+| Credit return, full / half rate | 25 / 45 ns | 15.25 / 27.25 ns | bench `latency_full`, `latency_half`, 983c884 | met on RTL |
+| Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 52.0 ns | same runs | met on RTL |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.8% | `signoff --only coverage`, 983c884 | met |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 | `signoff --only mutants`, 983c884 | open, listed in `signoff/pending` |
+| Partition cells | about 26,000 planned | 28,263 (`DESKEW_DEPTH` 2) | synthesis, f5e47d2 | within the size check |
+| Top's own cells | about 28,000 planned | 42,602 | synthesis, f5e47d2 | within the size check (51,000) |
+| Starting utilization | 52% | 51.9% partition, 52.0% top | floorplan, b38db0c | met |
+| Channels between partitions | at most 12 um | 12 um | top floorplan | met |
+| Partition setup / hold, full and half | 0 ps | +12.2 ps (SS) / +2.0 ps (FF) | partition sign-off, RTL of 3cb66bb | met |
+| Partition shift mode | 0 ps | gating hold -4.7 ns on the clock switch gates | same run | SDC fixed in 48c9981, not re-run |
+| lane_clk insertion through the mux | at most 420 ps | 304 ps (SS) | same run | met in the partition |
+| noc_clk insertion | at most 600 ps | 297 ps in the partition | same run | top trunk not built |
+| Skew per domain | 80 ps | 60 ps (partition) | same run | noc_clk across levels not built |
+| Static IR drop | 1.0% partition, 2.0% top | 0.21% partition | same run | top not run |
+| SLVT share | at most 32% | 0 (RVT and LVT only) | synthesis settings | met |
+| Partition DRC, LVS, routing | clean | 0, pass, 0 violations | same run | met |
+| Top placement, slow corner | within about 5% | see `runs/runs.rst` | `make place-top` | open |
+
+What is open, in short: the mutant score is one short; the protocol model
+finds two sequences with a second NoC reset inside one restart, whose fix (a
+restart number in the markers) passes in the model and is not yet in the
+RTL; a NoC reset of one end alone is covered by the model only; the top's
+clock trees, routing and sign-off, flat timing across the levels, the scan
+shift simulation and the netlist rate-switch simulation have not run. Each
+miss that a check reports stands in `signoff/pending`.
 
 ## Building
 
-The tools that the project needs are the sign-off command `signoff`, a
-synthesis tool, a placer and router that takes OpenROAD's commands, a
-simulator and an equivalence checker; `tools/README.rst` names them with
-their versions and which step each one runs. The ASAP7 platform is read from
+The project needs the sign-off command `signoff`, and a synthesis tool, a
+placer and router that takes OpenROAD's commands, a simulator and an
+equivalence checker: `tools/README.rst` names them with their versions and
+the steps each one runs. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what continuous integration runs (`.ci/run`) |
-| `make synth-port`, `make place-port` | the partition through synthesis, or through detailed placement |
-| `make synth-top`, `make place-top` | the top, with the partition's abstract |
-| `make bench` | every testbench run on the RTL in the simulator |
+| `make ci` | the test command, which continuous integration runs (`.ci/run`) |
+| `make bench` | every testbench run on the RTL in the simulator (`RUN=word` for some) |
+| `make sram-test` | the SRAM wrapper test |
+| `make synth-port`, `make place-port` | the partition through synthesis, or detailed placement |
+| `make gds-port`, `make views-port` | the partition to GDS, and its LEF and Liberty per corner |
+| `make synth-top`, `make place-top` | the top, on the partition's routed views |
 | `make model` | the protocol models (needs the `rumur` package) |
 
 `build/` holds every result and is never committed.
