@@ -31,8 +31,8 @@ sign-off run. The top has not been routed yet. The RTL is not frozen.
 | Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 52.0 ns | same runs | met on RTL |
 | Coverage, lines / branches | 90% / 90% | 99.8% / 99.8% | `signoff --only coverage`, 983c884 | met |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 | `signoff --only mutants`, 983c884 | open, listed in `signoff/pending` |
-| Partition cells | about 26,000 planned | 28,263 (`DESKEW_DEPTH` 2) | synthesis, f5e47d2 | within the size check |
-| Top's own cells | about 28,000 planned | 42,602 | synthesis, f5e47d2 | within the size check (51,000) |
+| Partition cells | about 26,000 planned | 28,263 (`DESKEW_DEPTH` 2) | synthesis, 9cee70a | within the size check |
+| Top's own cells | about 28,000 planned | 42,013 | synthesis, 9cee70a | within the size check (51,000) |
 | Starting utilization | 52% | 51.9% partition, 52.0% top | floorplan, b38db0c | met |
 | Channels between partitions | at most 12 um | 12 um | top floorplan | met |
 | Partition setup / hold, full and half | 0 ps | +12.2 ps (SS) / +2.0 ps (FF) | partition sign-off, RTL of 3cb66bb | met |
@@ -43,7 +43,7 @@ sign-off run. The top has not been routed yet. The RTL is not frozen.
 | Static IR drop | 1.0% partition, 2.0% top | 0.21% partition | same run | top not run |
 | SLVT share | at most 32% | 0 (RVT and LVT only) | synthesis settings | met |
 | Partition DRC, LVS, routing | clean | 0, pass, 0 violations | same run | met |
-| Top placement, slow corner | within about 5% | see `runs/runs.rst` | `make place-top` | open |
+| Top placement, slow corner, ideal clocks | within about 5% | noc_clk +10.7 ps, lane +748.6 ps, shift +4,212.7 ps | `make place-top`, 9cee70a | met |
 
 What is open, in short: the mutant score is one short; the protocol model
 finds two sequences with a second NoC reset inside one restart, whose fix (a
