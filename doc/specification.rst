@@ -101,7 +101,7 @@ with the depth to be set from 2 to 6 after the first synthesis, nearest
 26,000. The first synthesis gave 29,427 cells at depth 2 and 30,673 at depth
 4, so ``DESKEW_DEPTH`` is 2. That changes the skew that can be removed but not
 the throughput. The top's own logic was planned at about 28,000 cells and
-synthesized to about 45,900 (see `Sizes`_).
+synthesized to about 42,000 (see `Sizes`_).
 
 The ports of both levels, the register ring and all registers are given in
 the *Rinkite-NCB interface* document.
@@ -776,7 +776,9 @@ estimate of 17,000 cells for the top did not count. With their row gating and
 read multiplexers (two 256-entry reads of 4 bits and one 256-entry read of 1
 bit per port and cycle), the top's own logic was planned at about 28,000
 cells. The first synthesis gave 45,942 cells, of which 15,875 are flops and
-3,096 are clock gates (one per side-array row). About 7,000 are inverters,
+3,096 are clock gates (one per side-array row). Gating the replay side array
+by pairs of flits and holding some wide registers inverted brought it to
+42,013 cells with 2,072 clock gates. About 7,000 are inverters,
 because the kit's flops have only an inverted output and synthesis keeps
 register polarity for the scan swap and the equivalence check. The size
 check allows 1.5 times the specification's 34,000 cells, so the top passes
