@@ -228,5 +228,5 @@ cts: $(B)/9_tree_repair.odb
 route: $(B)/14_antenna.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def $(REPORT_DIR)/final_timing.rpt $(B)/synth/$(DESIGN_NAME).v
 gds: final $(FINAL_DIR)/$(DESIGN_NAME).gds
-views: $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).gds \
+views: final $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).gds \
        $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
