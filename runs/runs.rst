@@ -51,6 +51,16 @@ row.
      - 0
      - 0
      - 5,492
+   * - `ncb_port_signoff`_
+     - ncb_port
+     - RTL of f5e47d2
+     - sign-off (24 checks pass)
+     - +11.6 (SS, full and half)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 5,579
    * - `top_placement`_
      - ncb_top
      - 9cee70a
@@ -65,3 +75,4 @@ row.
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
 .. _top_placement: top_placement.rst
+.. _ncb_port_signoff: ncb_port_signoff.rst

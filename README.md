@@ -21,8 +21,8 @@ Run records are in `runs/`.
 
 **Not signed off.** The RTL, testbench, protocol models, three-mode
 constraints and the flow of both levels through detailed placement are in
-place, and the partition has been routed to GDS and through one whole
-sign-off run. The top has not been routed yet. The RTL is not frozen.
+place, and the partition has been routed to GDS and through a whole sign-off
+run, which passes everything but its mutant score. The top has not been routed yet. The RTL is not frozen.
 
 | Target | Specification | Measured | Where from | State |
 |---|---|---|---|---|
@@ -35,12 +35,12 @@ sign-off run. The top has not been routed yet. The RTL is not frozen.
 | Top's own cells | about 28,000 planned | 42,013 | synthesis, 9cee70a | within the size check (51,000) |
 | Starting utilization | 52% | 51.9% partition, 52.0% top | floorplan, b38db0c | met |
 | Channels between partitions | at most 12 um | 12 um | top floorplan | met |
-| Partition setup / hold, full and half | 0 ps | +12.2 ps (SS) / +2.0 ps (FF) | partition sign-off, RTL of 3cb66bb | met |
-| Partition shift mode | 0 ps | gating hold -4.7 ns on the clock switch gates | same run | SDC fixed in 48c9981, not re-run |
-| lane_clk insertion through the mux | at most 420 ps | 304 ps (SS) | same run | met in the partition |
-| noc_clk insertion | at most 600 ps | 297 ps in the partition | same run | top trunk not built |
-| Skew per domain | 80 ps | 60 ps (partition) | same run | noc_clk across levels not built |
-| Static IR drop | 1.0% partition, 2.0% top | 0.21% partition | same run | top not run |
+| Partition sign-off | SIGNOFF PASS | 24 checks pass; equiv passes after a flow fix; mutants 21 of 30 | `signoff run --record`, partition RTL of f5e47d2 | open (mutants) |
+| Partition setup / hold, all modes | 0 ps | +11.6 ps (SS) / +4.5 ps (FF); shift +5.18 ns / +10.3 ps | same run | met |
+| lane_clk insertion through the mux | at most 420 ps | 304 ps (SS) | first partition route, RTL of 3cb66bb | met in the partition |
+| noc_clk insertion | at most 600 ps | 297 ps in the partition | same | top trunk not built |
+| Skew | 80 ps per domain, 100 ps noc_clk across levels | 89.5 ps over all partition clocks (sign-off figure) | partition sign-off, f5e47d2 | per-domain script not written |
+| Static IR drop | 1.0% partition, 2.0% top | 0.16% partition | partition sign-off, f5e47d2 | top not run |
 | SLVT share | at most 32% | 0 (RVT and LVT only) | synthesis settings | met |
 | Partition DRC, LVS, routing | clean | 0, pass, 0 violations | same run | met |
 | Top placement, slow corner, ideal clocks | within about 5% | noc_clk +10.7 ps, lane +748.6 ps, shift +4,212.7 ps | `make place-top`, 9cee70a | met |
