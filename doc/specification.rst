@@ -209,11 +209,17 @@ its own kind. Word 1 carries the training fields and the CRC:
      - the sender's receiver is framed on our markers
    * - [258]
      - restart_seen
-     - the sender has applied our restart in this training
+     - the sender has applied our restart and is not armed again
    * - [306:259]
      - free
      - 6-bit free receive slots of VC ``v`` at bits ``[264+6v:259+6v]``
-   * - [479:307]
+   * - [307]
+     - restart_number
+     - the sender's restart number
+   * - [308]
+     - seen_number
+     - the restart number of ours that the sender applied last
+   * - [479:309]
      - reserved
      - 0
 
@@ -324,8 +330,9 @@ a lane reset, a rate switch, link enable cleared, or the NoC reset handshake
 of its own port. A training port sends marker groups. It sets ready once its
 lanes are locked, deskewed and framed and it has received two good marker
 flits. It goes up when it is ready, at least one of its own markers has
-carried ready, and it receives a good marker with ready set (with
-restart_seen set too if its own restart flag is set). A marker with ready set
+carried ready, and it receives a good marker with ready set. If its own
+restart flag is set, that marker must also have restart_seen set and echo
+its restart number (`NoC restart`_). A marker with ready set
 that arrives while up is ignored until the first good data or idle flit has
 arrived, because the far end may still be finishing its training. After
 that, any good marker drops the link to training, so an end whose ready
@@ -350,16 +357,47 @@ NoC restart
 ~~~~~~~~~~~
 
 A NoC reset restarts the near end's link layer. After it, the near end sends
-markers with restart set until it is up again. The far end applies a restart
-once, at the first good marker with restart set that arrives while it trains:
-it sets its expected sequence to 0, latches its free receive slots (below),
-restarts its dequeue counts at 0, and sets restart_seen in its own markers.
-It then applies no restart until it has seen a good marker with restart
-clear, or a good data or idle flit. Restart markers sent before the link went
-up can still be on the wire in the next training, and applying them a second
-time would lose flits that were already accepted. Such a marker only sets
-restart_seen in our markers again, so that a far end that lost our first
-restart_seen marker can still come up.
+markers with restart set until it is up again. Every port also keeps a
+one-bit restart number, which its markers carry. The NoC reset handshake
+moves the number on if the port has been up since its previous NoC reset,
+and leaves it as it is otherwise. A lane reset clears it to 0.
+
+The far end applies our restart at a good marker with restart set that
+arrives while it trains, if it is armed or if the marker's number differs
+from the one it applied last. It sets its expected sequence to 0, latches its
+free receive slots (below), restarts its dequeue counts at 0, clears its
+armed flag and keeps the marker's number, which its markers echo as
+seen_number. Every good marker with restart set that arrives in training
+sets restart_seen, whether it was applied or not. A good marker with restart
+clear, or a good data or idle flit, arms the port again, and an armed port
+sends restart_seen as 0. Our own NoC reset arms us and clears restart_seen.
+
+A port that restarted goes up only on a marker with restart_seen set whose
+seen_number equals its own restart number. For example, after our NoC reset
+with number 1 the far end applies the restart and echoes 1. If a second NoC
+reset comes after we were up, our number moves to 0, so the far end applies
+the second restart too, even if none of our headers reached it in between,
+and we don't go up on an answer to the first restart. A second NoC reset
+before we were up keeps the number at 1. Nothing was sent in between, so the
+far end's answer to the first restart still holds.
+
+Restart markers sent before the link went up can still be on the wire in the
+next training, and applying them a second time would lose flits that were
+already accepted. They carry the number that the far end has applied, so
+they only set restart_seen again, and a far end that lost our first
+restart_seen marker can still come up. One bit is enough for the number.
+It moves only after a link-up, and a port that restarted goes up only on the
+far end's echo of its current number, so when it moves the far end holds
+either that number or is armed.
+
+The armed flag is there for a port whose number was cleared by a lane reset
+(or lost at power-up), which may come round to the number that the far end
+holds. After a lane reset we send markers with restart clear, and then
+headers, which arm the far end before our next restart. One case is left
+open. If our NoC reset overlaps our lane reset, or follows it before any of
+those flits reach the far end, and the far end has not been armed since it
+applied our previous restart, it skips the new restart when the cleared
+number equals the one it holds.
 
 When a training ends in which we restarted or applied a far restart, the
 lane domain writes a restart entry into the RX FIFO. It carries the far end's free slots, taken
@@ -378,16 +416,18 @@ slots are ``32 - (received - base)``, where ``received`` counts flits accepted
 on the VC. Markers carry the latched value. A port that restarted itself
 latches 32. The credit field of every header is ``dequeued - base``.
 
-Two sequences with a second NoC reset inside one restart are still wrong,
-as the message model shows (see the protocol models document). If the far
-end drops back to training before any header of ours has arrived and we
-are then reset again, it doesn't apply the second restart and can deliver
-one flit twice. If we are reset twice while the far end stays in one
-training, we can go up on its answer to the first restart, with free slots
-counted before the second, and one credit is lost. The fix planned is a
-restart number in the markers, which the model passes with. Until it is in,
-these rest on a second NoC reset not following the first within one
-training.
+The message model of the *Protocol models* document checks these rules
+with NoC resets at end 0 or at end 1 in separate runs, including second
+resets inside one restart.
+It keeps the restart number relative to the sender's current one, so it
+records only whether the far end applied the current number, and it leaves
+out the lane reset's clearing of the number. The armed flag alone, without
+the number, fails there in two sequences. If the far end drops back to
+training before any header of ours has arrived and we are then reset again,
+it doesn't apply the second restart and can deliver one flit twice. If we
+are reset twice while the far end stays in one training, we can go up on
+its answer to the first restart, with free slots counted before the second,
+and one credit is lost.
 
 The protocol models assume, and the testbench checks, that a training lasts
 far longer than the few cycles in which the top takes a replay request or a
@@ -497,11 +537,14 @@ Lane clock switch
 
 Each branch of the switch is an ICG followed by an AND gate, and the two
 branches are combined into lane_clk. CONTROL.rate is synchronized into the
-domain of each source, and a branch is enabled only after the other branch's
-enable has fallen. When a stopped source is released (see `Rate switch`_), the
-AND gate of its branch is closed before the other branch is enabled. We need
-the gate because the ICG's latch keeps its enable while the clock rests high,
-so a PLL that stopped high would leave the old branch at 1.
+domain of each source. A branch is enabled only once the other branch is known
+to be closed, either because its ICG latch has taken the 0 at a falling edge of
+its source after its enable fell, or because the stopped-source release (see
+`Rate switch`_) has closed its AND gate. A flop on the falling edge of each
+source follows the latch and is cleared by the release, and the other branch
+waits for it through a synchronizer. We need the AND gate because the ICG's
+latch keeps its enable while the clock rests high, so a PLL that stopped high,
+even at the edge that cleared the enable, would leave the old branch at 1.
 
 No high or low phase of lane_clk may be shorter than 1 ns during a switch in
 either direction.
@@ -541,7 +584,7 @@ no asynchronous reset.
      - 12 ns
    * - ``pN_lane_rst_n``
      - the physical layer of port N (alignment, deskew, framing, CRC, the TX
-       pipeline, training)
+       pipeline, training) and its restart number
      - lane_clk_b
      - 12 ns
    * - ``ring_rst_n``
@@ -555,6 +598,15 @@ at any phase, which is what the first stage of the synchronizer needs. The
 resets may be asserted and released in any order and may overlap. Each still
 needs its minimum length. The behavior of the ports during and just after each
 reset is given in the *Rinkite-NCB interface* document.
+
+A synchronizer sees a reset only while its clock runs. At power-up the lane
+clock switch starts lane_clk only after the ring registers hold their reset
+values, which takes up to 40 ns from the start of the ring reset (three
+ring_clk cycles for the ring synchronizer, then the enables of the switch in
+both source domains). Each ``pN_lane_rst_n`` must therefore stay low at
+power-up until at least 52 ns after ``ring_rst_n`` has gone low, the 40 ns
+and then its own 12 ns. Later lane resets need only their minimum, as long as
+lane_clk runs.
 
 A lane reset alone takes the link down. The port retrains and resumes by a
 replay from the last ack, so no accepted flit and no credit is lost. A ring

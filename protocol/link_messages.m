@@ -20,8 +20,8 @@ const
   -- faults stop at some point and traffic must then drain
   RECOVERY: false;
 
-  -- restart number in the markers instead of the armed flag
-  RESTART_NUMBER: false;
+  -- restart number in the markers, false for the armed flag alone
+  RESTART_NUMBER: true;
 
 type
   seq_t: 0..SEQ_SIZE-1;
@@ -363,6 +363,18 @@ begin
   return true;
 end;
 
+-- A header or a marker with restart clear shows that the far end's restart
+-- is over, so its next restart marker is applied whatever its number. This
+-- covers a port whose own number was cleared by a lane reset.
+procedure rearm(e: end_t);
+begin
+  if RESTART_NUMBER then
+    training[e].applied_current := false;
+  else
+    training[e].armed := true;
+  end;
+end;
+
 -- Far restart
 procedure apply_restart(e: end_t);
 begin
@@ -439,8 +451,8 @@ begin
 
   -- Restart markers sent before the far end went up can still arrive in a
   -- later training. They set restart_seen again, but the restart itself is
-  -- applied once, until the far end is seen without it or, with restart
-  -- numbers, until its number moves on.
+  -- applied once, until the far end is seen without it or its restart
+  -- number moves on.
   if flit.restart then
     if RESTART_NUMBER then
       if !training[e].applied_current then
@@ -450,8 +462,8 @@ begin
       apply_restart(e);
     end;
     training[e].restart_seen := true;
-  elsif !RESTART_NUMBER then
-    training[e].armed := true;
+  else
+    rearm(e);
   end;
 
   if training[e].ready & training[e].ready_sent & flit.ready
@@ -471,9 +483,7 @@ begin
     receive_marker(0, flit);
   case BAD:
   case IDLE:
-    if !RESTART_NUMBER then
-      training[0].armed := true;
-    end;
+    rearm(0);
     if training[0].phase = UP then
       training[0].confirmed := true;
       if beyond(flit.ack, acked) then
@@ -531,9 +541,7 @@ begin
       nak_state := true;
     end;
   case DATA:
-    if !RESTART_NUMBER then
-      training[1].armed := true;
-    end;
+    rearm(1);
     if training[1].phase = UP then
       training[1].confirmed := true;
       offset := distance(flit.seq, expected);

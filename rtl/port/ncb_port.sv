@@ -204,8 +204,10 @@ module ncb_port #(
   logic         nak;
   logic [47:0]  base;
   logic         restart;
+  logic         restart_number;
   logic         ready;
   logic         restart_seen;
+  logic         seen_number;
   logic [47:0]  free;
   logic [1:0]   epoch;
   logic [9:0]   lane_replay_seq;
@@ -218,6 +220,7 @@ module ncb_port #(
 
   rx_link u_rx_link (
     .clk            (lane_clk),
+    .lane_reset     (lane_reset),
     .phy_reset      (phy_reset),
     .link_reset     (lane_link_reset),
     .flit_valid     (flit_valid),
@@ -237,8 +240,10 @@ module ncb_port #(
     .nak            (nak),
     .base           (base),
     .restart        (restart),
+    .restart_number (restart_number),
     .ready          (ready),
     .restart_seen   (restart_seen),
+    .seen_number    (seen_number),
     .free           (free),
     .epoch          (epoch),
     .replay_seq     (lane_replay_seq),
@@ -321,25 +326,27 @@ module ncb_port #(
   // The NoC reset handshake leaves the TX pipeline running. The link drops
   // to training and the next flit built is a marker, so no flit is cut.
   tx_builder u_tx_builder (
-    .clk          (lane_clk),
-    .reset        (phy_reset),
-    .link_up      (lane_link_up),
-    .epoch        (epoch),
-    .ack          (expected),
-    .nak          (nak),
-    .dequeued     (dequeued),
-    .base         (base),
-    .restart      (restart),
-    .ready        (ready),
-    .restart_seen (restart_seen),
-    .free         (free),
-    .head_valid   (tx_head_valid),
-    .head         (tx_head),
-    .pop          (tx_pop),
-    .sent         (sent),
-    .sent_end     (sent_end),
-    .ready_sent   (ready_sent),
-    .lane_tx_data (lane_tx_data)
+    .clk            (lane_clk),
+    .reset          (phy_reset),
+    .link_up        (lane_link_up),
+    .epoch          (epoch),
+    .ack            (expected),
+    .nak            (nak),
+    .dequeued       (dequeued),
+    .base           (base),
+    .restart        (restart),
+    .restart_number (restart_number),
+    .ready          (ready),
+    .restart_seen   (restart_seen),
+    .seen_number    (seen_number),
+    .free           (free),
+    .head_valid     (tx_head_valid),
+    .head           (tx_head),
+    .pop            (tx_pop),
+    .sent           (sent),
+    .sent_end       (sent_end),
+    .ready_sent     (ready_sent),
+    .lane_tx_data   (lane_tx_data)
   );
 
   // Register ring

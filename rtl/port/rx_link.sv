@@ -3,10 +3,12 @@
 // accepted or dropped, and an RX FIFO entry is written for every good data or
 // idle flit while the link is up. The ack, nak and timer decide replays,
 // which advance the Gray epoch that the NoC side and tx_builder follow. The
-// training state (ready, restart, restart_seen, going up) lives here too, so
-// that the going-up replay or restart is decided in the same place.
+// training state (ready, restart and its numbers, restart_seen, going up)
+// lives here too, so that the going-up replay or restart is decided in the
+// same place.
 module rx_link (
   input  logic         clk,
+  input  logic         lane_reset,
   input  logic         phy_reset,
   input  logic         link_reset,
 
@@ -29,8 +31,10 @@ module rx_link (
   output logic         nak,
   output logic [47:0]  base,
   output logic         restart,
+  output logic         restart_number,
   output logic         ready,
   output logic         restart_seen,
+  output logic         seen_number,
   output logic [47:0]  free,
   output logic [1:0]   epoch,
   output logic [9:0]   replay_seq,
@@ -63,6 +67,8 @@ module rx_link (
   logic              far_ready;
   logic              far_restart_seen;
   logic [47:0]       far_free;
+  logic              far_number;
+  logic              far_seen_number;
 
   assign kind             = flit[1:0];
   assign count            = flit[3:2];
@@ -83,6 +89,8 @@ module rx_link (
   assign far_ready        = flit[257];
   assign far_restart_seen = flit[258];
   assign far_free         = flit[306:259];
+  assign far_number       = flit[307];
+  assign far_seen_number  = flit[308];
 
   // Flit classes
   logic good;
@@ -186,6 +194,7 @@ module rx_link (
   logic       announced;
   logic       header_since_up;
   logic       restart_armed;
+  logic       restart_marked;
   logic       applied;
   logic [16:0] up_wait;
   logic       up_timeout;
@@ -202,8 +211,9 @@ module rx_link (
   assign drop             = link_up & ((bad & (bad_run == 5'd7)) | (good_marker & (~far_ready | header_since_up)) | stalled | up_timeout);
   assign do_replay        = replay_wanted & (guard == 3'd0) & ~drop;
 
-  assign apply_restart = ~link_up & good_marker & far_restart & restart_armed;
-  assign go_up         = ~link_up & ready & announced & good_marker & far_ready & (~restart | far_restart_seen);
+  assign apply_restart = ~link_up & good_marker & far_restart & (restart_armed | (far_number != seen_number));
+  assign go_up         = ~link_up & ready & announced & good_marker & far_ready
+                       & (~restart | (far_restart_seen & (far_seen_number == restart_number)));
   assign restart_end   = go_up & (restart | applied | apply_restart);
   assign epoch_next    = {epoch[0], ~epoch[1]};
 
@@ -224,18 +234,18 @@ module rx_link (
 
   always_ff @(posedge clk) begin
     if (phy_reset || link_reset) begin
-      link_up      <= 1'b0;
-      ready        <= 1'b0;
-      good_markers <= '0;
-      bad_run      <= '0;
-      restart_seen <= 1'b0;
+      link_up        <= 1'b0;
+      ready          <= 1'b0;
+      good_markers   <= '0;
+      bad_run        <= '0;
+      restart_marked <= 1'b0;
     end else if (link_up) begin
       if (drop) begin
-        link_up      <= 1'b0;
-        ready        <= 1'b0;
-        good_markers <= '0;
-        bad_run      <= '0;
-        restart_seen <= 1'b0;
+        link_up        <= 1'b0;
+        ready          <= 1'b0;
+        good_markers   <= '0;
+        bad_run        <= '0;
+        restart_marked <= 1'b0;
       end else if (bad) begin
         bad_run <= bad_run + 5'd1;
       end else if (good) begin
@@ -247,7 +257,7 @@ module rx_link (
         good_markers <= good_markers + 2'd1;
       end
       if (good_marker && far_restart) begin
-        restart_seen <= 1'b1;
+        restart_marked <= 1'b1;
       end
       if (go_up) begin
         link_up <= 1'b1;
@@ -291,15 +301,35 @@ module rx_link (
   end
 
   // Restart markers from before the far end went up can still be on the wire
-  // in our next training, so a restart is taken once and the flag is ignored
-  // until the far end shows a marker without it or a header.
+  // in our next training, so a far restart is applied once per restart
+  // number. A marker without restart or a header arms us again, because the
+  // far end's number is cleared by its lane reset and may come round to the
+  // one we hold.
   always_ff @(posedge clk) begin
     if (link_reset) begin
       restart_armed <= 1'b1;
+      seen_number   <= 1'b0;
     end else if (apply_restart) begin
       restart_armed <= 1'b0;
+      seen_number   <= far_number;
     end else if ((good_marker && !far_restart) || (good && !kind[1])) begin
       restart_armed <= 1'b1;
+    end
+  end
+
+  // Once armed again we no longer answer the far restart, so that a far end
+  // whose number was cleared can't go up on an echo of its earlier restart.
+  assign restart_seen = restart_marked & ~restart_armed;
+
+  // Our number moves at a NoC reset only if we have been up since the last
+  // one. A far end that answered our last restart then holds the old number,
+  // so it applies the new restart. One bit is enough, since our link-up
+  // needs the far end's echo of the current number.
+  always_ff @(posedge clk) begin
+    if (lane_reset) begin
+      restart_number <= 1'b0;
+    end else if (link_reset && !restart) begin
+      restart_number <= ~restart_number;
     end
   end
 

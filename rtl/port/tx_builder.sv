@@ -15,8 +15,10 @@ module tx_builder (
   input  logic [47:0]  dequeued,
   input  logic [47:0]  base,
   input  logic         restart,
+  input  logic         restart_number,
   input  logic         ready,
   input  logic         restart_seen,
+  input  logic         seen_number,
   input  logic [47:0]  free,
 
   input  logic         head_valid,
@@ -93,6 +95,8 @@ module tx_builder (
         flit_next[257]     = ready;
         flit_next[258]     = restart_seen;
         flit_next[306:259] = free;
+        flit_next[307]     = restart_number;
+        flit_next[308]     = seen_number;
       end
     end else begin
       flit_next = {
