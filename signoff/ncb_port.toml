@@ -138,8 +138,8 @@ reason = "event counter clear request and its acknowledge, single-bit levels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_switch.enable_a", "u_clock_switch.enable_b", "u_clock_switch.activity_a[2]", "u_clock_switch.activity_b[2]"]
-reason = "clock switch branch enables and source activity toggles, single-bit levels"
+from = ["u_clock_switch.live_a", "u_clock_switch.live_b", "u_clock_switch.enable_a", "u_clock_switch.enable_b", "u_clock_switch.activity_a[2]", "u_clock_switch.activity_b[2]"]
+reason = "clock switch branch states into the other branch, branch enables into the ring and lane sides, and source activity toggles, single-bit levels"
 
 [[crossing]]
 scheme = "reset"

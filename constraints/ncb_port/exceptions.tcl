@@ -73,10 +73,12 @@ bound_crossing 2000 -from [get_cells ${prefix}u_registers.clear_request*] -to [g
 bound_crossing 2000 -from [get_cells ${prefix}u_registers.clear_done*] -to [get_cells ${prefix}u_registers.u_sync_clear_done.stage1*]
 
 # Clock switch enables
-# Each branch waits for the other's enable through its own synchronizer, and
-# the ring and lane sides watch both. Single-bit levels.
-bound_crossing 2000 -from [get_cells ${prefix}u_clock_switch.enable_b*] -to [get_cells "${prefix}u_clock_switch.u_sync_a.stage1* ${prefix}u_clock_switch.u_sync_lane.stage1*"]
-bound_crossing 2000 -from [get_cells ${prefix}u_clock_switch.enable_a*] -to [get_cells ${prefix}u_clock_switch.u_sync_b.stage1*]
+# Each branch waits through its own synchronizer until live_a or live_b shows
+# the other branch closed, and the ring and lane sides watch the enables.
+# Single-bit levels.
+bound_crossing 2000 -from [get_cells ${prefix}u_clock_switch.live_b*] -to [get_cells ${prefix}u_clock_switch.u_sync_a.stage1*]
+bound_crossing 2000 -from [get_cells ${prefix}u_clock_switch.live_a*] -to [get_cells ${prefix}u_clock_switch.u_sync_b.stage1*]
+bound_crossing 2000 -from [get_cells ${prefix}u_clock_switch.enable_b*] -to [get_cells ${prefix}u_clock_switch.u_sync_lane.stage1*]
 bound_crossing 2000 -from [get_cells "${prefix}u_clock_switch.enable_a* ${prefix}u_clock_switch.enable_b*"] -to [get_cells ${prefix}u_clock_switch.u_sync_status.stage1*]
 
 # Source activity

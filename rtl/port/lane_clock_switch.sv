@@ -1,10 +1,10 @@
 // Glitch-free lane clock switch between lane_clk_a and lane_clk_b.
-// Each branch has an enable flop in its own source domain that rises only
-// after the other branch's enable, synchronized in, has fallen, and the ICG
-// latch turns that into whole clock pulses. A source that stops never lets
-// its enable fall, so the ring domain watches each source and, after 16
-// ring_clk cycles without activity, releases it: the branch's enable is
-// cleared asynchronously and its AND gate closed until the source runs again.
+// Each branch has an enable flop in its own source domain, and the ICG latch
+// turns that enable into whole clock pulses. A branch is enabled only once the
+// other one is known closed, either because a falling edge of its source has
+// loaded the 0 into its ICG latch or because the stopped-source release has
+// closed its AND gate. The ring domain releases a source after 16 ring_clk
+// cycles without activity and keeps its branch closed until it runs again.
 module lane_clock_switch (
   input  logic lane_clk_a,
   input  logic lane_clk_b,
@@ -30,6 +30,8 @@ module lane_clock_switch (
   logic clk_b;
   logic enable_a;
   logic enable_b;
+  logic live_a;
+  logic live_b;
   logic release_a;
   logic release_b;
 
@@ -50,18 +52,27 @@ module lane_clock_switch (
 
   // Branch a enable
   logic rate_in_a;
-  logic enable_b_in_a;
+  logic live_b_in_a;
   logic release_a_stage1;
   logic release_a_stage2;
 
+  // The release flops sit on a ring_clk scan chain. In test mode they carry
+  // shift data, so their clears are held off there, or shifting would close
+  // both branches and stop the lane chains.
+  logic clear_a;
+  logic clear_b;
+
+  assign clear_a = release_a & ~test_mode;
+  assign clear_b = release_b & ~test_mode;
+
   sync_cell #(.WIDTH(2)) u_sync_a (
     .clk      (clk_a),
-    .data_in  ({enable_b, rate}),
-    .data_out ({enable_b_in_a, rate_in_a})
+    .data_in  ({live_b, rate}),
+    .data_out ({live_b_in_a, rate_in_a})
   );
 
-  always_ff @(posedge clk_a or posedge release_a) begin
-    if (release_a) begin
+  always_ff @(posedge clk_a or posedge clear_a) begin
+    if (clear_a) begin
       release_a_stage1 <= 1'b1;
       release_a_stage2 <= 1'b1;
     end else begin
@@ -74,24 +85,35 @@ module lane_clock_switch (
     if (release_a_stage2) begin
       enable_a <= 1'b0;
     end else begin
-      enable_a <= ~rate_in_a & ~enable_b_in_a;
+      enable_a <= ~rate_in_a & ~live_b_in_a;
+    end
+  end
+
+  // live_a follows enable_a on the falling edge, as the ICG latch does. When
+  // clk_a stops high at the edge that cleared enable_a, the latch still holds
+  // 1, so live_a stays set until the release closes the AND gate.
+  always_ff @(negedge clk_a or posedge release_a_stage2) begin
+    if (release_a_stage2) begin
+      live_a <= 1'b0;
+    end else begin
+      live_a <= enable_a;
     end
   end
 
   // Branch b enable
   logic rate_in_b;
-  logic enable_a_in_b;
+  logic live_a_in_b;
   logic release_b_stage1;
   logic release_b_stage2;
 
   sync_cell #(.WIDTH(2)) u_sync_b (
     .clk      (clk_b),
-    .data_in  ({enable_a, rate}),
-    .data_out ({enable_a_in_b, rate_in_b})
+    .data_in  ({live_a, rate}),
+    .data_out ({live_a_in_b, rate_in_b})
   );
 
-  always_ff @(posedge clk_b or posedge release_b) begin
-    if (release_b) begin
+  always_ff @(posedge clk_b or posedge clear_b) begin
+    if (clear_b) begin
       release_b_stage1 <= 1'b1;
       release_b_stage2 <= 1'b1;
     end else begin
@@ -104,7 +126,15 @@ module lane_clock_switch (
     if (release_b_stage2) begin
       enable_b <= 1'b0;
     end else begin
-      enable_b <= rate_in_b & ~enable_a_in_b;
+      enable_b <= rate_in_b & ~live_a_in_b;
+    end
+  end
+
+  always_ff @(negedge clk_b or posedge release_b_stage2) begin
+    if (release_b_stage2) begin
+      live_b <= 1'b0;
+    end else begin
+      live_b <= enable_b;
     end
   end
 
