@@ -10,8 +10,13 @@ threads.
 
 ``make -C protocol`` runs the message model four times, with NoC resets at end
 0 or at end 1, each once for safety and once for recovery, and the pipeline
-model once. ``make -C protocol restart-number`` repeats the four message model
-runs with the restart number proposed under `Findings`_.
+model once. The message model follows the restart rules of the *Rinkite-NCB
+specification* (section "NoC restart"), that is the restart number together
+with the armed flag. ``make -C protocol armed-flag`` runs it twice more with
+the armed flag alone, the rule that came before the restart number. That
+target passes only when each run stops on the error it is expected to find
+(see `Findings`_), so the evidence for the restart number is rebuilt with the
+models.
 
 Message model
 -------------
@@ -23,7 +28,8 @@ the lane domain's retry state (ack ``A``, sent pointer ``N``, epoch, nak
 filter, replay count and replay request). End 1 holds the receiver (expected
 sequence, nak state, receive buffer, dequeue counts and the latched free
 slots). Both ends run the training rules with ready, the rule on their own
-ready markers, restart, restart_seen, the armed flag and the link-up timeout.
+ready markers, restart, restart_seen, the restart number, the armed flag and
+the link-up timeout.
 
 Data flows from end 0 to end 1 only. End 1 answers with idle flits that carry
 its ack, nak and credits. The reverse direction is the mirror image and is
@@ -32,14 +38,18 @@ either end can lose lock at any time, and NoC resets hit one end. The replay
 timer fires at any time while ``A != N``, and an up end that has not yet
 received a good data or idle flit can time out and retrain at any time.
 
-The restart rules are those of the specification. A training port applies a
-far restart at a good marker with restart set, if it is armed. At end 1 that
-sets the expected sequence to 0, latches the free slots and restarts the
-dequeue count, and at either end it clears the armed flag. Every good marker
-with restart set that arrives in training sets restart_seen, whether it was
+The restart rules are those of the specification. A NoC reset moves the
+port's restart number on if the port has been up since its previous NoC
+reset, and arms the port. A training port applies a far restart at a good
+marker with restart set, if it is armed or if the marker's number differs
+from the one it applied last. At end 1 that sets the expected sequence to 0,
+latches the free slots and restarts the dequeue count. Every good marker with
+restart set that arrives in training sets restart_seen, whether it was
 applied or not. A good marker with restart clear, or a good data or idle
-flit, arms the port again. End 0 writes a restart entry when it goes up only
-if that training applied a far restart or end 0 restarted itself.
+flit, arms the port again. A port that restarted goes up only on a marker
+with restart_seen set that echoes its current number. End 0 writes a restart
+entry when it goes up only if that training applied a far restart or end 0
+restarted itself.
 
 .. list-table:: Message model sizes
    :header-rows: 1
@@ -93,13 +103,31 @@ The cuts leave out the following:
   any order.
 - End 0 sends no idle flits, so end 1 is confirmed and armed only by data
   flits. Traces in which an idle flit from end 0 arms end 1 are not covered.
-- NoC resets of both ends in one run are left out of ``make``. With the
-  restart number, a run with both found no error in 23,082,527 states, but
-  it took 311 s, which is past the limit. Every finding below that involves
-  a restart needs only one end to reset.
-- The recovery runs use one receive slot per VC. At two slots the search
-  alone takes about four minutes, and the liveness proof that follows runs
-  on one thread and takes several times as long.
+- NoC resets of both ends in one run are left out of ``make``. A safety
+  run with both, on the models of this revision, found no error in
+  19,959,758 states and took 278 s, close to the five-minute limit on a busy
+  machine. No recovery run with both was made. Every finding below that
+  involves a restart needs only one end to reset.
+- The recovery runs use one receive slot per VC and a credit count modulo 2,
+  because the liveness proof that follows the search runs on one thread.
+  Recovery runs with two slots were not made on the models of this revision.
+- The model has no lane reset, so the lane reset's clearing of the restart
+  number to 0 is left out. The model keeps the number relative to the
+  sender's current one (below), and a cleared number has no place in that
+  encoding. In the design the armed flag covers a cleared number, because
+  after a lane reset the port sends markers with restart clear and then
+  headers, and each of them arms the far end before our next restart. The
+  model arms on the same flits, but its runs don't depend on it. A copy of
+  the message model that arms a port only at its own NoC reset, and not on
+  headers or markers with restart clear, passed all four runs (11,833,401,
+  7,681,425, 1,827,994 and 1,884,102 states). So the arming is not checked
+  by the models and rests on the specification's reasoning. The copy is
+  not committed.
+- The open case of the specification is outside the model for the same
+  reason. When our NoC reset overlaps our own lane reset, or follows it
+  before any of those markers or headers reach the far end, and the far end
+  has not been armed since it applied our previous restart, the far end skips
+  the new restart if the cleared number equals the one it holds.
 
 Three encodings shrink the state space without losing behavior:
 
@@ -114,17 +142,23 @@ Three encodings shrink the state space without losing behavior:
   and the contents of stale TX FIFO entries (only their epoch is kept, so a
   stale entry that were ever sent would fail on an undefined read).
 
-End 1's latched free slots are kept while both ends are up. A port that is
-not armed does not latch them again, so a later restart entry can take the
-value of an earlier restart (see `Findings`_).
+The restart number is kept relative to the sender's current one as well. Each
+port records only whether it would skip the far end's next restart marker.
+The record is set when the port applies a far restart, and cleared when the
+port is armed, at its own NoC reset, and when the far end's number moves on.
+Without lane resets this is exact. The number moves on only at a NoC reset
+after a link-up, and a port that restarted goes up only on the far end's echo
+of its current number, so at the move the far end holds that number or is
+armed. After the move a stale number and the armed flag both make the far end
+apply the next restart marker. An armed port of the design sends restart_seen
+as 0, whereas the model sends restart_seen with an echo that does not match.
+Either keeps the restarted end from going up on that marker, which is the
+only use of the echo. The models of this revision contain no run with
+absolute numbers, so this argument is not checked by a run.
 
-With the restart number, a port keeps only whether it has applied the far
-end's current number, not the number itself. This is exact because the
-number moves on only at a reset after a link-up, and a link-up of a port
-that restarted needs the far end's echo of its current number. The far end
-then holds either no number or the current one. A run with absolute numbers
-and an invariant for this passed with resets at either end (20,727,730 and
-12,559,902 states). It is not committed.
+End 1's latched free slots are kept while both ends are up. A port that does
+not apply a restart does not latch them again, so a later restart entry can
+take the value of an earlier restart (see `Findings`_).
 
 Properties checked:
 
@@ -218,76 +252,16 @@ Note that rumur's liveness check asks only that such a path exists. A
 livelock, in which the scheduling of the steps keeps traffic back for ever,
 is not checked by either model.
 
-Planted bugs
-------------
-
-Each check was seen to fail once. The planted bugs are not committed. The
-message model rows name the run whose constants were used.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - Bug
-     - Result
-   * - pipeline
-     - The packer stage is kept across a rewind.
-     - Error after 12,075 states in 17 steps. The stale stage takes the
-       second read after the rewind, so flit ``E`` goes into an entry of the
-       old epoch, which is dropped. The first entry of the new epoch starts
-       at ``E+1`` and ``flit skipped or sent out of order`` fails.
-   * - pipeline
-     - The packer does not read after a rewind.
-     - ``waiting flits stalled`` after 665 states.
-   * - pipeline
-     - The TX FIFO's read pointer never crosses to noc_clk.
-     - ``waiting flits stalled`` after 3,846 states.
-   * - message, reset0
-     - The top rewinds to ``E`` even where its ack pointer has passed it.
-     - ``send pointer inside the replay buffer`` fails after 13,618 states
-       in 26 steps. An ack reaches the top before the replay request, frees
-       entry ``E``, and the top then rewinds to it.
-   * - message, reset0
-     - The nak filter keeps the start of an earlier replay.
-     - No error, with the same 12,533,899 states as the correct model.
-       While the filter is set no ack has moved ``A``, so every replay in
-       that time starts at the same ``E``. A wrong filter only adds replays,
-       which the message model accepts, so the filter is checked by the
-       testbench.
-   * - message, reset1
-     - A far restart is applied at every restart marker (no armed flag).
-     - ``upstream credits within the far end's free slots`` fails after
-       166,239 states in 28 steps. Both ends go up after end 1's restart,
-       and end 0 times out before end 1's first idle flit arrives. End 1's
-       trailing restart marker reaches end 0 in its new training, and end 0
-       applies it again. Its second restart entry grants two credits while
-       end 1 holds flit 0.
-   * - message, recovery1
-     - restart_seen is set only when a restart is applied (the earlier rule).
-     - ``traffic drains once faults stop`` is violated, after 2,084,464
-       states and 49 s. End 1 takes a NoC reset, end 0 applies it and goes
-       up on end 1's ready marker before end 1 has received a marker with
-       restart_seen. Once the faults stop, end 0 times out and retrains, is
-       not armed, and never sets restart_seen again, so end 1 never goes up.
-   * - message, number.reset1
-     - The restart number without its echo (restart_seen alone lets a
-       restarted port go up).
-     - ``flit delivered out of order or twice`` fails after 1,349,205 states
-       in 35 steps. End 1's restart marker from before its second NoC reset
-       still reaches end 0 and sets restart_seen. End 1 goes up on it, the
-       markers of the second reset are lost, and end 0 replays flit 0 into
-       end 1's new NoC.
-   * - make
-     - The pipeline model with the packer bug, and a time limit of 5 s.
-     - The target fails on the error, and on the time-out.
-   * - make
-     - A run whose constant is missing from the model (``reset0=FOO=1``).
-     - The model file is not written and the target fails.
-
 Results
 -------
 
-.. list-table:: Runs of ``make -k -C protocol`` (4 threads, shared machine)
+The tables give the runs of the models of this revision, on a machine that
+was running other jobs on most of its cores. Times include the liveness proof
+of the recovery runs and vary with the load. Where a run stops at an error,
+the number of states searched also varies from run to run, because four
+threads search at once.
+
+.. list-table:: Runs of ``make -C protocol``
    :header-rows: 1
 
    * - Run
@@ -296,32 +270,35 @@ Results
      - Time
      - Result
    * - link_messages.reset0
-     - 12,533,899
-     - 101,837,066
-     - 142 s
+     - 11,938,243
+     - 97,278,636
+     - 148 s
      - no error found
    * - link_messages.reset1
-     - 351,685
-     - 2,087,176
-     - 3 s
-     - ``flit delivered out of order or twice`` in 30 steps
+     - 8,630,109
+     - 68,651,131
+     - 93 s
+     - no error found
    * - link_messages.recovery0
-     - 1,857,150
-     - 12,094,564
-     - 42 s
-     - liveness violated
+     - 1,857,714
+     - 12,102,209
+     - 43 s
+     - no error found
    * - link_messages.recovery1
-     - 363,285
-     - 1,747,282
-     - 3 s
-     - ``flit delivered out of order or twice`` in 28 steps
+     - 2,243,798
+     - 14,466,596
+     - 64 s
+     - no error found
    * - replay_pipeline
      - 10,327,210
      - 37,873,476
-     - 68 s
+     - 75 s
      - no error found
 
-.. list-table:: Runs of ``make -C protocol restart-number``
+The whole target took 7 min 49 s with translation and compilation, and it
+passed.
+
+.. list-table:: Runs of ``make -C protocol armed-flag``
    :header-rows: 1
 
    * - Run
@@ -329,40 +306,24 @@ Results
      - Rules fired
      - Time
      - Result
-   * - link_messages.number.reset0
-     - 11,833,401
-     - 96,498,985
-     - 136 s
-     - no error found
-   * - link_messages.number.reset1
-     - 7,681,425
-     - 61,219,460
-     - 79 s
-     - no error found
-   * - link_messages.number.recovery0
-     - 1,827,994
-     - 11,929,429
-     - 39 s
-     - no error found
-   * - link_messages.number.recovery1
-     - 1,884,102
-     - 12,116,674
-     - 49 s
-     - no error found
+   * - link_messages.armed.reset1
+     - 373,900
+     - 2,252,070
+     - 4 s
+     - ``flit delivered out of order or twice`` in 31 steps
+   * - link_messages.armed.recovery0
+     - 1,857,150
+     - 12,094,564
+     - 60 s
+     - liveness property ``traffic drains once faults stop`` violated
 
-The times include the liveness proof and vary with the load on the machine,
-which was running other jobs on most of its cores. The pipeline model took
-34 s for the same states when the machine was less busy. Where a run stops
-at an error, the number of states searched also varies from run to run,
-because four threads search at once. ``make -C protocol`` fails on the two
-findings below that are still open, and ``make -k -C protocol`` runs the
-other models as well.
+Both runs stopped on their expected errors, so the target passed, in 1 min
+36 s.
 
 Findings
 --------
 
-Each case below is a testbench case. The event sequences use end 0 as the
-sender and end 1 as the receiver.
+The event sequences use end 0 as the sender and end 1 as the receiver.
 
 .. list-table::
    :header-rows: 1
@@ -386,21 +347,20 @@ sender and end 1 as the receiver.
        loses lock, and the trailing marker arrives in its new training.
        Applying it again makes end 0 discard its replay buffer and number
        its flits from 0 again, while end 1 expects flit 1.
-     - A port applies a far restart once. It ignores the restart flag again
-       until it has received a good marker with restart clear, or a good
-       data or idle flit, from the far end.
+     - A port applies a far restart once. The trailing marker carries the
+       number that end 0 has applied, and end 0 has not been armed since,
+       so it only sets restart_seen.
    * - Restart acknowledgement lost
      - End 1 takes a NoC reset. End 0 applies it and goes up on end 1's
        ready marker before end 1 has received one of end 0's markers with
        restart_seen. End 0 times out, because end 1 is still training, and
-       trains again with restart_seen clear. It now ignores end 1's restart
-       markers, so it never sets restart_seen again, and end 1, whose
-       restart flag is set, never goes up. No fault is needed after the
-       reset. Found by the recovery run.
+       trains again with restart_seen clear. If only an applied restart set
+       restart_seen, end 0 would never set it again, and end 1, whose
+       restart flag is set, would never go up. No fault is needed after the
+       reset. Found by a recovery run.
      - Every good restart marker in training sets restart_seen, applied or
-       not, as the specification now says. The recovery run fails on the
-       earlier rule (see `Planted bugs`_). With the current rule it stops
-       earlier, at the next case.
+       not. The recovery1 run fails on the rule that sets it only on an
+       applied restart (see `Planted bugs`_).
    * - Second NoC reset before the first header
      - End 1 takes a NoC reset. End 0 applies it, goes up on end 1's ready
        marker and writes a restart entry, and end 1 goes up on end 0's
@@ -409,27 +369,26 @@ sender and end 1 as the receiver.
        loss of lock has the same effect). End 1 accepts flit 0 and takes a
        second NoC reset, which loses flit 0 with its NoC. End 0 has seen no
        header and no marker with restart clear since it applied the first
-       restart, so it is not armed, and the new restart markers only set
-       restart_seen. Both ends go up, end 0 without a restart entry, and
-       end 0 replays from ``A = 0``. End 1's new NoC receives flit 0 a
-       second time. No channel fault is needed. Found by the reset1 run in
-       30 steps.
-     - Open. The restart number below fixes it.
+       restart, so with the armed flag alone it is not armed, and the new
+       restart markers only set restart_seen. Both ends go up, end 0
+       without a restart entry, and end 0 replays from ``A = 0``. End 1's
+       new NoC receives flit 0 a second time. No channel fault is needed.
+       Found by the reset1 run of the armed flag alone in 31 steps.
+     - Fixed by the restart number (below).
    * - Restart answered for an earlier reset
-     - End 0 takes a NoC reset, end 1 applies it and both go up. End 0
-       sends flit 0 and takes a second NoC reset. Flit 0 still reaches end
-       1, which accepts and dequeues it and then loses lock. End 1 applies
-       the second restart and latches 0 free slots, because the dequeue has
-       not crossed to the lane domain yet. End 0 goes up on that marker,
-       times out, and takes a third NoC reset while end 1 is still in the
-       same training. End 0's last marker before the reset had restart
-       clear, so end 1 is armed again. End 1's next marker still carries
-       restart_seen from the second restart and 0 free slots, and end 0
-       goes up on it with a restart entry of 0 free slots. Only then does
-       end 1 apply the third restart, which latches 1 free slot and
-       restarts its dequeue count. The credit of flit 0 never comes back.
-       Found by the recovery0 run.
-     - Open. The restart number below fixes it.
+     - End 0 sends flit 0, which end 1 accepts and dequeues, and end 1 loses
+       lock. End 0 takes a NoC reset. End 1 applies it and latches 0 free
+       slots, because the dequeue has not crossed to the lane domain yet.
+       End 0 goes up on that marker, times out, and takes a second NoC reset
+       while end 1 is still in the same training. End 0's last marker
+       before the reset had restart clear, so end 1 is armed again. End 1's
+       next marker still carries restart_seen from the first restart and 0
+       free slots, and with the armed flag alone end 0 goes up on it with a
+       restart entry of 0 free slots. Only then does end 1 apply the second
+       restart, which latches 1 free slot and restarts its dequeue count.
+       The credit of flit 0 never comes back. Found by the recovery0 run of
+       the armed flag alone.
+     - Fixed by the restart number (below).
    * - Flits older than a NoC reset
      - End 0 sends a ready marker and flit 0, then takes a NoC reset. Both
        are still on the wire. End 1 goes up on the old marker and accepts
@@ -481,9 +440,10 @@ sender and end 1 as the receiver.
        replay timer drops to training too. In the models this timeout may
        fire at any time before the first such flit.
    * - Free slots from an earlier restart
-     - End 0 takes a second NoC reset while end 1 is not armed, so end 1
-       does not latch its free slots again. End 0's restart entry takes the
-       value that end 1 latched at the first restart.
+     - End 0 takes a second NoC reset before it was up again, so its number
+       stays and end 1, which is not armed, does not apply it or latch its
+       free slots again. End 0's restart entry takes the value that end 1
+       latched at the first restart.
      - Correct, because ``base`` was latched at the same time, and every
        dequeue since then reaches the top as a credit. The model keeps the
        latched free slots for this case.
@@ -491,32 +451,27 @@ sender and end 1 as the receiver.
 Restart number
 ~~~~~~~~~~~~~~
 
-The two open cases have one cause. A restart marker does not tell which NoC
-reset it belongs to, and restart_seen does not tell which restart it
-answers. We propose a restart number in the markers, in place of the armed
-flag:
+The two sequences that the armed flag alone fails on have one cause. A
+restart marker does not tell which NoC reset it belongs to, and restart_seen
+does not tell which restart it answers. The restart number adds both. The
+rules are those of the specification's "NoC restart" section, and the marker
+fields restart_number and seen_number are given in its "Markers and training"
+section.
 
-- Each port keeps a restart number bit and sends it in its markers (for
-  example in bit 307). At a NoC reset the number moves on only if the port
-  has been up since its previous NoC reset, which is when its restart flag
-  is clear.
-- A training port applies a far restart when the marker's number differs
-  from the number it applied last, or when it has applied none since its
-  own NoC reset. Every good restart marker in training still sets
-  restart_seen.
-- Markers carry the number last applied next to restart_seen (for example
-  in bit 308). A port whose restart flag is set goes up only on a marker
-  with restart_seen set and its own current number in that field.
+With a second NoC reset before the first header, end 1 has been up before its
+second reset, so its number moves on and end 0 applies the second restart
+although it is not armed. End 0 then goes up with a restart entry and numbers
+its flits from 0 again. With a restart answered for an earlier reset, end 0
+has been up before its second reset, so its number moves on. End 1's marker
+that answers the first restart echoes the old number, and end 0 no longer
+goes up on it. Every run of ``make -C protocol`` passes with the number, and
+the runs of ``make -C protocol armed-flag`` still stop on both sequences
+without it (see `Results`_).
 
-A port goes up after its own restart only once the far end has applied its
-current number, and only then can the number move on. So the far end holds
-either no number or the current one, and one bit never wraps round to a
-number that the far end applied earlier. With a second NoC reset before the
-first header, end 1's second reset moves the number on and end 0 applies it.
-With a restart answered for an earlier reset, end 0's third reset moves the
-number on, and end 1's marker that answers the second restart no longer
-brings end 0 up. The runs of ``make -C protocol restart-number`` pass (see
-`Results`_). The specification and the RTL do not have this yet.
+Each of the two sequences is also a case of the two-instance testbench,
+which drives it into the RTL with the design's own timing of markers, fill
+flits and resets. The bench sets up the second one with one NoC reset more,
+so that the link is up and carrying traffic before it starts.
 
 Other decisions
 ~~~~~~~~~~~~~~~
@@ -525,3 +480,82 @@ Two further decisions are taken by the message model where the
 specification is silent. Applying a far restart also clears the receiver's
 nak state, because the numbering starts again at 0. The replay at the end of
 a training with a restart sets the nak filter to 0, like any other replay.
+
+Planted bugs
+------------
+
+Each check was seen to fail once. The model rows use a copy of the models of
+this revision with one bug planted, and the make rows use unchanged copies
+with the settings given. None of the copies is committed. The message model
+rows name the run whose constants were used, and every one of them has the
+restart number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Bug
+     - Result
+   * - pipeline
+     - The packer stage is kept across a rewind.
+     - Error after 16,682 states in 17 steps. The stale stage takes the
+       second read after the rewind, so flit ``E`` goes into an entry of the
+       old epoch, which is dropped. The first entry of the new epoch starts
+       at ``E+1`` and ``flit skipped or sent out of order`` fails.
+   * - pipeline
+     - The packer does not read after a rewind.
+     - ``waiting flits stalled`` after 815 states.
+   * - pipeline
+     - The TX FIFO's read pointer never crosses to noc_clk.
+     - ``waiting flits stalled`` after 3,811 states.
+   * - message, reset0
+     - The top rewinds to ``E`` even where its ack pointer has passed it.
+     - ``send pointer inside the replay buffer`` fails after 13,983 states
+       in 28 steps. An ack reaches the top before the replay request, frees
+       entry ``E``, and the top then rewinds to it.
+   * - message, reset0
+     - The nak filter keeps the start of an earlier replay.
+     - No error, with the same 11,938,243 states as the correct model.
+       While the filter is set no ack has moved ``A``, so every replay in
+       that time starts at the same ``E``. A wrong filter only adds replays,
+       which the message model accepts, so the filter is left to the
+       testbench.
+   * - message, reset1
+     - A far restart is applied at every restart marker (neither the number
+       nor the armed flag is consulted).
+     - ``upstream credits within the far end's free slots`` fails after
+       320,723 states in 26 steps. Both ends go up after end 1's restart,
+       and end 0 times out before end 1's first idle flit arrives. End 1's
+       trailing restart marker reaches end 0 in its new training, and end 0
+       applies it again. Its second restart entry grants two credits while
+       end 1 holds flit 0.
+   * - message, recovery1
+     - restart_seen is set only when a restart is applied.
+     - ``traffic drains once faults stop`` is violated after 2,144,294
+       states. End 0 applies end 1's restart, goes up before end 1 has
+       received a marker with restart_seen, and times out. It has already
+       applied end 1's current number, so with this rule it never sets
+       restart_seen again, and end 1 never goes up once the faults stop.
+   * - message, reset1
+     - The restart number without its echo (restart_seen alone lets a
+       restarted port go up).
+     - ``flit delivered out of order or twice`` fails after 1,151,560 states
+       in 37 steps. End 1's restart marker from before its second NoC reset
+       still reaches end 0 and sets restart_seen. End 1 goes up on end 0's
+       next marker, whose echo is for the first restart, and the one restart
+       marker of its second reset is lost. End 0 goes up without applying
+       the second restart and replays flit 0 into end 1's new NoC.
+   * - make
+     - The correct pipeline model with a time limit of 5 s
+       (``TIME_LIMIT=5``).
+     - The run is cut off, the log's last lines are printed and the target
+       fails.
+   * - make
+     - A run whose constant is missing from the model (``reset0=FOO=1``).
+     - ``FOO not set`` is printed, the model file is not written and the
+       target fails.
+   * - make
+     - The ``armed-flag`` check applied to a run that has the restart number
+       (target ``link_messages.reset1.fault``).
+     - ``link_messages.reset1 found no error`` is printed and the target
+       fails.
