@@ -7,15 +7,28 @@ module reset_known_tb;
   localparam real LANE_A_PERIOD_NS = 2.0;
   localparam real LANE_B_PERIOD_NS = 4.0;
   localparam real RING_PERIOD_NS = 5.0;
-  localparam real LANE_MIN_RESET_NS = 12.0;
+  localparam real SCAN_PERIOD_NS = 10.0;
   localparam int REPORTS_PER_OUTPUT = 3;
 
-  // Default release times. The lane clock runs only after the ring reset has
-  // set CONTROL.rate and the clock switch has enabled branch a, about 40 ns
-  // from the start, so the lane resets are held well past that.
+  // power-up limits
+  localparam real NOC_MIN_RESET_NS = 12.0;
+  localparam real LANE_MIN_RESET_NS = 12.0;
+  localparam real RING_MIN_RESET_NS = 15.0;
+  localparam real LANE_CLOCK_START_NS = 40.0;
+
+  // shift mode
+  localparam int MAX_CHAIN_FLOPS = 2000;
+  localparam int SCAN_PREAMBLE = 2;
+  localparam int SCAN_SAMPLES = 32;
+
+  // Every reset pin is low from the start, which is where ring_rst_n falls.
+  // Each lane reset is held to the power-up limit, the 40 ns that lane_clk
+  // may take to start and then its own minimum. The NoC reset is held for
+  // its minimum only, so it ends before lane_clk runs. The ring reset is
+  // held past its minimum, so that ring_out_valid is also seen in reset.
   real ring_release_ns = 40.0;
-  real noc_release_ns = 120.0;
-  real lane_release_ns [4] = '{110.0, 115.0, 120.0, 125.0};
+  real noc_release_ns = NOC_MIN_RESET_NS;
+  real lane_release_ns [4] = '{4{LANE_CLOCK_START_NS + LANE_MIN_RESET_NS}};
   real end_ns = 600.0;
 
   // clocks
@@ -41,12 +54,22 @@ module reset_known_tb;
   logic       ring_rst_n = 1'b0;
   logic [3:0] lane_rst_n = '0;
 
+  // functional mode up to end_ns, then shift
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [43:0] scan_in = '0;
+
   // outputs under test
   logic [3:0][7:0]   noc_in_credit;
   logic [3:0]        noc_out_valid;
   logic [3:0][255:0] lane_tx_data;
   logic              ring_out_valid;
   logic [15:0]       ring_out_data;
+
+  // scan_out is a test output and is defined only in shift mode. Several
+  // chains end on flops that no reset clears, so in functional mode it can
+  // stay unknown. It is checked after the functional run, in shift.
   logic [43:0]       scan_out;
 
   // not checked: data and tags that noc_out_valid qualifies
@@ -78,7 +101,8 @@ module reset_known_tb;
     .p3_lane_rst_n(lane_rst_n[3]), .p3_lane_rx_data('0), .p3_lane_tx_data(lane_tx_data[3]),
     .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .ring_in_valid(1'b0), .ring_in_data('0),
     .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data),
-    .scan_clk(1'b0), .scan_en(1'b0), .test_mode(1'b0), .scan_in('0), .scan_out(scan_out)
+    .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in),
+    .scan_out(scan_out)
   );
 
   // release times
@@ -152,7 +176,7 @@ module reset_known_tb;
   always @(posedge ring_clk) ring_edges++;
 
   always @(negedge noc_clk) begin
-    if (noc_edges >= 4) begin
+    if (noc_edges >= 4 && !test_mode) begin
       for (int port = 0; port < 4; port++) begin
         check($sformatf("p%0d_noc_in_credit", port), 256'(noc_in_credit[port]), 8, !noc_rst_n);
         check($sformatf("p%0d_noc_out_valid", port), 256'(noc_out_valid[port]), 1, !noc_rst_n);
@@ -161,52 +185,70 @@ module reset_known_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (ring_edges >= 4) begin
+    if (ring_edges >= 4 && !test_mode) begin
       check("ring_out_valid", 256'(ring_out_valid), 1, !ring_rst_n);
       check("ring_out_data", 256'(ring_out_data), 16, 1'b0);
     end
   end
 
-  // The lane clock is lane_clk_a after a ring reset. It runs only once the
-  // ring reset has set up the clock switch, so lane_tx_data is checked over
-  // the last 12 ns of the lane reset (the minimum) and no earlier than the
-  // fourth edge.
+  // The lane clock is lane_clk_a after a ring reset, and it may start as
+  // late as 40 ns after ring_rst_n falls. lane_tx_data is checked from the
+  // fourth rising edge after that.
   int lane_edges [4] = '{0, 0, 0, 0};
 
   for (genvar port = 0; port < 4; port++) begin : g_lane_checks
-    always @(posedge lane_clk_a[port]) lane_edges[port]++;
+    always @(posedge lane_clk_a[port]) begin
+      if ($realtime >= LANE_CLOCK_START_NS) begin
+        lane_edges[port]++;
+      end
+    end
 
     always @(negedge lane_clk_a[port]) begin
-      if (lane_edges[port] >= 4 && $realtime >= lane_release_ns[port] - LANE_MIN_RESET_NS) begin
+      if (lane_edges[port] >= 4 && !test_mode) begin
         check($sformatf("p%0d_lane_tx_data", port), lane_tx_data[port], 256, !lane_rst_n[port]);
       end
     end
   end
 
-  // scan_out in functional mode, once every reset has been released and
-  // has passed its synchronizers
-  real all_released_ns = 1.0e9;
-  always @(negedge noc_clk) begin
-    if ($realtime >= all_released_ns) begin
-      check("scan_out", 256'(scan_out), 44, 1'b0);
-    end
-  end
-
   initial begin
     #0.02;
-    all_released_ns = ring_release_ns > noc_release_ns ? ring_release_ns : noc_release_ns;
-    for (int port = 0; port < 4; port++) begin
-      if (lane_release_ns[port] > all_released_ns) begin
-        all_released_ns = lane_release_ns[port];
-      end
-    end
-    all_released_ns += 4 * RING_PERIOD_NS;
-
     $display("reset release: ring %.1f ns, noc %.1f ns, lanes %.1f %.1f %.1f %.1f ns",
              ring_release_ns, noc_release_ns, lane_release_ns[0], lane_release_ns[1],
              lane_release_ns[2], lane_release_ns[3]);
 
+    // A release time given on the command line may break the power-up
+    // rules. That is only noted, and the outputs decide the result.
+    if (ring_release_ns < RING_MIN_RESET_NS) begin
+      $display("note: ring_rst_n released at %.1f ns, before its minimum of %.1f ns", ring_release_ns,
+               RING_MIN_RESET_NS);
+    end
+    if (noc_release_ns < NOC_MIN_RESET_NS) begin
+      $display("note: noc_rst_n released at %.1f ns, before its minimum of %.1f ns", noc_release_ns,
+               NOC_MIN_RESET_NS);
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (lane_release_ns[port] < LANE_CLOCK_START_NS + LANE_MIN_RESET_NS) begin
+        $display("note: p%0d_lane_rst_n released at %.1f ns, before the power-up limit of %.1f ns",
+                 port, lane_release_ns[port], LANE_CLOCK_START_NS + LANE_MIN_RESET_NS);
+      end
+    end
+
     #(end_ns - 0.02);
+
+    // shift mode
+    // After the preamble and a flush with 0 that is longer than any chain,
+    // every chain holds known values.
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int pulse = 0; pulse < SCAN_PREAMBLE + MAX_CHAIN_FLOPS + SCAN_SAMPLES; pulse++) begin
+      if (pulse >= SCAN_PREAMBLE + MAX_CHAIN_FLOPS) begin
+        check("scan_out", 256'(scan_out), 44, 1'b0);
+      end
+      #(SCAN_PERIOD_NS / 4) scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2) scan_clk = 1'b0;
+      #(SCAN_PERIOD_NS / 4);
+    end
+
     foreach (samples[name]) begin
       $display("%s checked from %.2f ns: %0d samples, %0d failed", name, first_checked[name],
                samples[name], wrong[name]);
@@ -216,8 +258,8 @@ module reset_known_tb;
       $error("%0d outputs checked, expected 15", samples.num());
     end
     if (failures == 0) begin
-      $display("RESET KNOWN PASS: %0d samples of %0d outputs up to %.1f ns", checked_samples,
-               samples.num(), end_ns);
+      $display("RESET KNOWN PASS: %0d samples of %0d outputs, functional up to %.1f ns, then shift",
+               checked_samples, samples.num(), end_ns);
     end else begin
       $display("RESET KNOWN FAIL: %0d of %0d samples", failures, checked_samples);
     end

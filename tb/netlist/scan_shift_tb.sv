@@ -3,8 +3,8 @@
 
 module scan_shift_tb;
 
-  // LEVEL_TOP, CHAINS, CHAIN_LENGTH and CHAIN_PORT_RING, which netlist.mk
-  // makes from the stitch reports
+  // LEVEL_TOP, CHAINS and CHAIN_LENGTH, which netlist.mk makes from the
+  // stitch reports
   import scan_chains_pkg::*;
 
   localparam real PERIOD_NS = 10.0;
@@ -106,21 +106,23 @@ module scan_shift_tb;
   int longest;
   int total_edges;
   int failed;
-  int hold_ring;
-  bit checked_chain [CHAINS];
+  int preamble;
+
+  task automatic pulse();
+    #(PERIOD_NS / 4) scan_clk = 1'b1;
+    #(PERIOD_NS / 2) scan_clk = 1'b0;
+    #(PERIOD_NS / 4);
+  endtask
 
   initial begin
-    // With +hold_ring=0 or 1, the partitions' ring_clk chains shift that
-    // constant and are left unchecked. Their release_a and release_b
-    // registers set the clock switch's release stages asynchronously and
-    // close the lane clock, also in shift mode. A constant input leaves every
-    // other flop of a chain at 0, and one of the two constants keeps at least
-    // one branch of the switch open.
-    if (!$value$plusargs("hold_ring=%d", hold_ring)) begin
-      hold_ring = -1;
-    end
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      checked_chain[chain] = !(CHAIN_PORT_RING[chain] && hold_ring >= 0);
+    // In test mode the clock switch keeps each lane branch closed until its
+    // release stages have taken the 0, which takes two scan_clk edges, so a
+    // lane chain can miss the first two pulses. They are given first and
+    // not counted. +preamble=N sets their number. Note that at zero delay
+    // the second pulse already reaches the lane chains, so a preamble of
+    // one passes here as well and only a missing preamble fails.
+    if (!$value$plusargs("preamble=%d", preamble)) begin
+      preamble = 2;
     end
 
     longest = 0;
@@ -136,22 +138,14 @@ module scan_shift_tb;
 
     // The whole content of the longest chain is unloaded, plus a tail.
     total_edges = 2 * longest + TAIL;
-    $display("scan shift: %0d chains, longest %0d flops, %0d shift cycles", CHAINS, longest,
-             total_edges);
+    $display("scan shift: %0d chains, longest %0d flops, %0d preamble pulses, %0d shift cycles",
+             CHAINS, longest, preamble, total_edges);
 
     #(PERIOD_NS / 4);
 
-    // Flush the held chains first, so that the other chains start shifting
-    // with the ring registers already constant.
-    if (hold_ring >= 0) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = checked_chain[chain] ? 1'b0 : hold_ring[0];
-      end
-      repeat (longest + 4) begin
-        #(PERIOD_NS / 4) scan_clk = 1'b1;
-        #(PERIOD_NS / 2) scan_clk = 1'b0;
-        #(PERIOD_NS / 4);
-      end
+    // preamble, not counted
+    repeat (preamble) begin
+      pulse();
     end
 
     for (int edges = 0; ; edges++) begin
@@ -163,13 +157,11 @@ module scan_shift_tb;
       end
       for (int chain = 0; chain < CHAINS; chain++) begin
         logic bit_in;
-        bit_in = checked_chain[chain] ? next_bit(chain) : hold_ring[0];
+        bit_in = next_bit(chain);
         shifted_in[chain].push_back(bit_in);
         scan_in[chain] = bit_in;
       end
-      #(PERIOD_NS / 4) scan_clk = 1'b1;
-      #(PERIOD_NS / 2) scan_clk = 1'b0;
-      #(PERIOD_NS / 4);
+      pulse();
     end
 
     // Every SDFH stage drives the next scan input from QN, so a chain of
@@ -183,10 +175,6 @@ module scan_shift_tb;
       int checked;
       length = CHAIN_LENGTH[chain];
       inverted = length % 2;
-      if (!checked_chain[chain]) begin
-        $display("chain %2d: %4d flops, held at %0d and not checked", chain, length, hold_ring);
-        continue;
-      end
       wrong = 0;
       first_wrong = -1;
       checked = 0;
@@ -212,10 +200,7 @@ module scan_shift_tb;
       end
     end
 
-    if (hold_ring >= 0) begin
-      $display("SCAN SHIFT %s: %0d of %0d chains failed, the partitions' ring_clk chains held and not checked",
-               failed == 0 ? "PARTIAL" : "FAIL", failed, CHAINS);
-    end else if (failed == 0) begin
+    if (failed == 0) begin
       $display("SCAN SHIFT PASS: %0d chains", CHAINS);
     end else begin
       $display("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
