@@ -16,8 +16,8 @@ B := $(RESULT_DIR)
 CONSTRAINT_DIR := constraints/$(LEVEL)
 FLOW_SDC := $(wildcard $(CONSTRAINT_DIR)/flow.sdc)
 export SDC_FILE := $(if $(FLOW_SDC),$(FLOW_SDC),$(B)/minimal.sdc)
-CONSTRAINT_FILES := $(if $(FLOW_SDC),$(sort $(wildcard $(CONSTRAINT_DIR)/*.sdc $(CONSTRAINT_DIR)/*.tcl)),$(SDC_FILE))
 VIEWS_SDC := $(wildcard $(CONSTRAINT_DIR)/views.sdc)
+CONSTRAINT_FILES := $(if $(FLOW_SDC),$(sort $(filter-out $(VIEWS_SDC),$(wildcard $(CONSTRAINT_DIR)/*.sdc $(CONSTRAINT_DIR)/*.tcl))),$(SDC_FILE))
 TIMING_MODES := full half shift
 MODE_SDC_FILES := $(wildcard $(foreach mode,$(TIMING_MODES),$(CONSTRAINT_DIR)/$(mode).sdc))
 
@@ -136,11 +136,12 @@ corner_libs = $(subst _SS_,_$(2)_,$(call slow_libs,$(1)))
 export FAST_LIB_FILES := $(foreach vt,$(VT_LIST),$(call corner_libs,$(vt),FF))
 export TYPICAL_LIB_FILES := $(foreach vt,$(VT_LIST),$(call corner_libs,$(vt),TT))
 
-CORNER_INPUTS := flow/scripts/corners.tcl $(PNR_HOOKS)
-CTS_VARS := CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
-            CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_DELAY_BUFFER CTS_ROOT_DELAY PORT_BUFFER CLOCK_DATA_PINS FAST_LIB_FILES
-REPAIR_VARS := SETUP_MARGIN HOLD_MARGIN
-ROUTE_VARS := LAYER_ADJUSTMENT CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CORNER_INPUTS := flow/scripts/corners.tcl $(PNR_HOOKS) \
+                 $(foreach corner,fast typical,$(subst _slow.lib,_$(corner).lib,$(BLOCK_LIB_FILES)))
+CTS_VARS := SRAM_CLOCK_PINS CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
+            CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_DELAY_BUFFER CTS_TRUNK_TOLERANCE CTS_ROOT_DELAY PORT_BUFFER CLOCK_DATA_PINS FAST_LIB_FILES
+REPAIR_VARS := SETUP_MARGIN HOLD_MARGIN REPAIR_EXCEPTIONS
+ROUTE_VARS := LAYER_ADJUSTMENT ROUTE_REPAIR_DESIGN CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FILL_VARS := FILL_CELLS
 
 $(eval $(call layout_stage,clock_tree,8_clock_tree,7_detail_place.odb,$(PLACE_VARS) $(CTS_VARS),,$(CORNER_INPUTS)))
@@ -212,7 +213,7 @@ $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/me
 # loaded, so that no view takes another corner's delays.
 VIEW_DIR := $(B)/views
 VIEW_CORNERS := slow typical fast
-$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/views.tcl $(CONSTRAINT_FILES) $(CORNER_INPUTS)
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/views.tcl $(CONSTRAINT_FILES) $(VIEWS_SDC) $(CORNER_INPUTS)
 	@mkdir -p $(VIEW_DIR)
 	@VIEW_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) $(call run_pnr,flow/scripts/views.tcl,$(LOG_DIR)/18_views_$*.log)
 

@@ -41,9 +41,17 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # With test_mode free, scan_clk and the functional clocks reach the same
 # registers, but each test mux passes only one of them at a time.
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {noc_clk p*_lane_clk_a p*_lane_clk_b ring_clk}]
+# test_mode changes only while the tester holds every clock, so the select
+# of a root mux is no clock gate. Left in, the inferred check asks for hold
+# on test_mode against the mux's own scan_clk leg.
+set_disable_inferred_clock_gating [get_cells {u_noc_clock_mux.u_mux u_ring_clock_mux.u_mux}]
 
 source $here/margins.tcl
-source $here/drivers.tcl
+# The timing views leave the input drivers out, which would otherwise count
+# into every arc of the view.
+if {![info exists for_views] || !$for_views} {
+  source $here/drivers.tcl
+}
 
 # Interfaces
 set lane_clock _lane_clk_a
@@ -61,3 +69,5 @@ set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 source $here/exceptions.tcl
+
+source $here/lane_hold.tcl

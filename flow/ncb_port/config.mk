@@ -73,11 +73,13 @@ export CLOCK_DATA_PINS := u_clock_switch.u_open_a/B u_clock_switch.u_open_b/B
 # timing repair, in ps
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
+export REPAIR_EXCEPTIONS :=
 
 # routing
 # Share of each layer's tracks that the global router holds back for pin
 # access and the detailed router.
 export LAYER_ADJUSTMENT := 0.25
+export ROUTE_REPAIR_DESIGN := 1
 
 # fill
 # Decap cells go in first where they fit, plain fillers close the rest of

@@ -59,3 +59,43 @@ export SCAN_SYNC_FIRST := *.stage1*
 # equivalence
 export EQUIV_CLOCKS := noc_clk ring_clk scan_clk p0_lane_clk_a p0_lane_clk_b p1_lane_clk_a p1_lane_clk_b \
                       p2_lane_clk_a p2_lane_clk_b p3_lane_clk_a p3_lane_clk_b
+
+# clock tree
+# Clock wires are estimated on M5. The upper levels of the noc tree cross the
+# die on M7, between the fabric's blocked tracks.
+export CLOCK_ROUTING_LAYERS := M4-M7
+export CLOCK_WIRE_LAYER := M5
+# The tree is built of LVT buffers up to BUFx24. With the RVT set up to BUFx12
+# the top's registers averaged 614 ps at SS, and with RVT up to BUFx24 still
+# 562 ps, against 437 ps in LVT, which leaves room under the 600 ps limit for
+# the partitions' own 280 ps behind the trunk.
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 20
+export CTS_MAX_SKEW := 40
+export PORT_BUFFER := BUFx2_ASAP7_75t_R
+export SRAM_CLOCK_PINS := clk rclk wclk
+export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+export CTS_TRUNK_TOLERANCE := 15
+export CTS_ROOT_DELAY :=
+export CLOCK_DATA_PINS :=
+
+# timing repair, in ps
+# The repairs in the sign-off modes take the flow's lane input exception too.
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 5
+export REPAIR_EXCEPTIONS := constraints/ncb_top/lane_hold.tcl
+
+# routing
+# Slew and load are repaired on the placement and again on the extracted
+# routes, not on the global routes. There the repair counted 10,306 long
+# wires and 3,893 nets over blocks and put in 34,576 buffers, which cost
+# 2.2 ns of setup, where the routes themselves broke 8 limits, all on one
+# clock net.
+export LAYER_ADJUSTMENT := 0.25
+export ROUTE_REPAIR_DESIGN := 0
+
+# fill
+FILL_MASTERS := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS := $(foreach vt,$(VT_LIST),$(addsuffix _ASAP7_75t_$(call vt_tag,$(vt)),$(FILL_MASTERS)))

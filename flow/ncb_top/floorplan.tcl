@@ -169,10 +169,46 @@ dict for {port span} $bands {
 }
 set middle [expr {$die_height / 2.0}]
 set_io_pin_constraint -pin_names {noc_clk noc_rst_n} -region left:[expr {$middle - 3}]-[expr {$middle + 3}]
-set_io_pin_constraint -pin_names [ports_matching $::env(PINS_NORTH)] -region top:*
-set_io_pin_constraint -pin_names [ports_matching $::env(PINS_SOUTH)] -region bottom:*
+# The north and south ports stay west of the partitions, whose edges leave
+# only the edge space to the die.
+set west_span [expr {$margin + 2}]-[expr {$partition_x - 2}]
+set_io_pin_constraint -pin_names [ports_matching $::env(PINS_NORTH)] -region top:$west_span
+set_io_pin_constraint -pin_names [ports_matching $::env(PINS_SOUTH)] -region bottom:$west_span
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
   -corner_avoidance 2
+
+# Lane ports face their partition pins
+# Each lane port sits on the M6 track of the partition pin that it feeds, so
+# that its net crosses the edge space straight. The pin placer spreads them
+# evenly instead, and 3,750 nets then run north and south in the edge space.
+set aligned 0
+foreach bterm [$block getBTerms] {
+  if {![string match p*_lane_* [$bterm getName]]} {
+    continue
+  }
+  set target NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "ncb_port"} {
+      set target $iterm
+    }
+  }
+  if {$target eq "NULL"} {
+    error "lane port [$bterm getName] feeds no partition"
+  }
+  set inst [$target getInst]
+  if {[$inst getOrient] ne "R0"} {
+    error "partition [$inst getName] is not placed R0"
+  }
+  set shape [lindex [[lindex [[$target getMTerm] getMPins] 0] getGeometry] 0]
+  set pin_layer [[$shape getTechLayer] getName]
+  set origin_y [lindex [$inst getOrigin] 1]
+  set y [microns [expr {$origin_y + ([$shape yMin] + [$shape yMax]) / 2}]]
+  set height [microns [expr {[$shape yMax] - [$shape yMin]}]]
+  place_pin -pin_name [$bterm getName] -layer $pin_layer -location [list $die_width $y] \
+    -pin_size [list 0.2 $height] -force_to_die_boundary
+  incr aligned
+}
+puts "lane ports aligned with their partition pins: $aligned"
 
 set report [open $report_dir/floorplan.rpt w]
 puts $report [format "synthesized cell area  %.1f um2" $cell_area]

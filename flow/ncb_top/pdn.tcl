@@ -38,8 +38,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # partitions
 # The core's M7 straps cross the partitions and land on their M6 straps,
-# which are their supply pins.
-define_pdn_grid -name partition -macro -cells ncb_port -voltage_domains CORE -halo 0
+# which are their supply pins. The core's M6 straps stop a halo short of the
+# partitions, because those that ran up to a partition's west edge passed
+# within the spacing rule of its M6 pins there (259 router violations on
+# the two northern partitions, whose pins fell next to the straps).
+define_pdn_grid -name partition -macro -cells ncb_port -voltage_domains CORE -halo $::env(MACRO_HALO)
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

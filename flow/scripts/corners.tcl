@@ -3,13 +3,22 @@
 source $::env(PNR_HOOKS)
 
 # Each corner takes its own standard-cell set (SLOW_LIB_FILES, FAST_LIB_FILES,
-# TYPICAL_LIB_FILES). Macros and blocks have one view, which every corner shares.
+# TYPICAL_LIB_FILES). The SRAMs have one view, which every corner shares. A
+# hardened block has a view per corner beside its slow one, which
+# BLOCK_LIB_FILES names.
 proc read_corner_views {corners} {
   define_corners {*}$corners
   foreach corner $corners {
     set cells $::env([string toupper $corner]_LIB_FILES)
-    foreach lib [concat $cells $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_FILES)] {
+    foreach lib [concat $cells $::env(MACRO_LIB_FILES)] {
       read_liberty -corner $corner $lib
+    }
+    foreach lib $::env(BLOCK_LIB_FILES) {
+      set view [regsub {_slow\.lib$} $lib _$corner.lib]
+      if {![file exists $view]} {
+        error "no $corner view beside $lib"
+      }
+      read_liberty -corner $corner $view
     }
   }
 }

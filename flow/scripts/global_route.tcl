@@ -16,7 +16,9 @@ estimate_parasitics -global_routing
 report_corner_slack $report_dir/route_before_repair.rpt $corners
 
 global_route -start_incremental
-repair_design
+if {$::env(ROUTE_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -8,6 +8,9 @@ read_db $result_dir/11_mode_repair.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
 read_built_constraints $::env(TIMING_SDC)
+foreach exceptions $::env(REPAIR_EXCEPTIONS) {
+  source $exceptions
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
