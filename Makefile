@@ -5,7 +5,7 @@ include tools/tools.mk
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1)
 
 .PHONY: all bench sram-test ci-lock ci-function ci-early synth-port place-port abstract-port picture-port cts-port route-port \
-        final-port gds-port views-port synth-top place-top picture-top \
+        final-port gds-port views-port synth-top place-top picture-top cts-top route-top final-top gds-top \
         ci ci-flow model clean-port clean-top
 
 all: place-top
@@ -48,6 +48,18 @@ place-top: views-port
 picture-top: views-port
 	@$(call LEVEL_MAKE,ncb_top) picture
 
+cts-top: views-port
+	@$(call LEVEL_MAKE,ncb_top) cts
+
+route-top: views-port
+	@$(call LEVEL_MAKE,ncb_top) route
+
+final-top: views-port
+	@$(call LEVEL_MAKE,ncb_top) final
+
+gds-top: views-port
+	@$(call LEVEL_MAKE,ncb_top) gds
+
 # continuous integration
 # The partition runs through global placement and scan stitching, and its
 # constraints, supplies, floorplan and chains are checked there.
@@ -85,6 +97,51 @@ sram-test:
 # protocol models
 model:
 	$(MAKE) -C protocol
+
+# sign-off
+# Every level is rebuilt to GDS, the sign-off command runs on each, and the
+# project's own checks follow: layout and clock figures per level, flat
+# timing across the levels, the scan shift and reset simulations, and the
+# netlist rate switches. Every part runs even after a failure, and the
+# target fails if any part did.
+include flow/checks/checks.mk
+include flow/checks/flat.mk
+include tb/netlist/netlist.mk
+include tb/netlist/rate_switch.mk
+
+SIGNOFF_DIR := build/signoff
+SIGNOFF_PARTS := signoff-port signoff-top own-checks flat-timing scan-shift-port scan-shift-top \
+                 reset-known rate-switch-port rate-switch-top latency-netlist model
+
+.PHONY: signoff signoff-port signoff-top handoff views-top
+signoff:
+	@failed=""; for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
+
+signoff-port: views-port
+	$(SIGNOFF) run signoff/ncb_port.toml --out $(SIGNOFF_DIR)/ncb_port
+
+signoff-top: gds-top
+	$(SIGNOFF) run signoff/ncb_top.toml --out $(SIGNOFF_DIR)/ncb_top
+
+# hand-off views of both levels
+HANDOFF_DIR := build/handoff
+views-top: views-port
+	@$(call LEVEL_MAKE,ncb_top) views
+
+handoff: views-port views-top
+	@rm -rf $(HANDOFF_DIR)
+	@for level in ncb_port ncb_top; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp build/$$level/views/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib \
+	    build/$$level/final/$$level.v build/$$level/final/$$level.spef $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  cp -r constraints/$$level $(HANDOFF_DIR)/$$level/constraints || exit 1; \
+	  python3 flow/scripts/black_box.py build/$$level/final/$$level.v $$level $(HANDOFF_DIR)/$$level/$${level}_bb.v || exit 1; \
+	done
+	@echo "hand-off views in $(HANDOFF_DIR)"
 
 clean-port:
 	rm -rf build/ncb_port

@@ -29,23 +29,25 @@ The partition's views have the same names with ``ncb_port`` in place of
        LEF size, because the PDK has no layout for them.
    * - LEF
      - ``ncb_top.lef``
-     - pins, supply straps on M7, obstructions on M1 to M7 including the
-       kept M7 tracks
+     - abstract of the routed layout: pins, supply straps on M7,
+       obstructions on M1 to M7 including the kept M7 tracks
    * - Liberty
-     - ``ncb_top_slow.lib``, ``ncb_top_fast.lib``
-     - written with both lane clocks live
+     - ``ncb_top_slow.lib``, ``ncb_top_typical.lib``, ``ncb_top_fast.lib``
+     - one corner per session, every clock live, without input drivers
    * - netlist
      - ``ncb_top.v``
-     - routed Verilog, partitions as their own modules
+     - routed Verilog, the partitions as instances of ``ncb_port``
    * - SPEF
-     - ``ncb_top_slow.spef``, ``ncb_top_fast.spef``
-     - top level, with each partition's SPEF beside it
+     - ``ncb_top.spef``
+     - top level only, with the partition's own SPEF in its folder
    * - SDC
-     - ``ncb_top_full.sdc``, ``ncb_top_half.sdc``, ``ncb_top_shift.sdc``
-     - one per mode
+     - ``constraints/full.sdc``, ``half.sdc``, ``shift.sdc``
+     - one per mode, with the files that they source. They source the
+       sign-off installation's port-budget helper (``sdc.tcl``).
    * - black box
      - ``ncb_top_bb.v``
-     - the ports of ``ncb_top`` with no logic
+     - the ports of ``ncb_top`` with no logic, written from the routed
+       netlist by ``flow/scripts/black_box.py``
 
 The SRAMs have typical-only Liberty views (``fakeram_256x128`` and
 ``fakeregfile_128x64``), so all timing and power figures of the top that pass
