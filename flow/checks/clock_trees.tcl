@@ -88,15 +88,18 @@ if {$mode eq "shift"} {
 }
 
 # Arrival of the active edge at a register's clock pin, early and late, from
-# the clock's source port
+# the clock's source port. A register on the clock's falling edge is either
+# a falling-edge flop (DFFL, SDFL), whose pin falls, or a rising-edge flop
+# behind an inverter, whose pin rises.
 proc clock_arrival {pin clock edge} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
-  set mark [expr {$edge eq "rise" ? "^" : "v"}]
-  set pattern [format {\(%s \%s\) r (\S+):(\S+) f (\S+):(\S+)} [get_name $clock] $mark]
+  set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+  set pattern [format {\(%s %s\) r (\S+):(\S+) f (\S+):(\S+)} [get_name $clock] $mark]
   if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
     return {}
   }
-  if {$edge eq "rise"} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$edge eq "rise" || ![regexp {^S?DFFL} $master]} {
     set values [list $rise_early $rise_late]
   } else {
     set values [list $fall_early $fall_late]
@@ -104,7 +107,10 @@ proc clock_arrival {pin clock edge} {
   if {![string is double -strict [lindex $values 0]] || ![string is double -strict [lindex $values 1]]} {
     return {}
   }
-  return $values
+  # Times count from the clock's own edge, half a period in for a fall, since
+  # every clock of the design has an even duty cycle.
+  set edge_time [expr {$edge eq "rise" ? 0.0 : [get_property $clock period] / 2.0}]
+  return [lmap value $values {expr {$value - $edge_time}}]
 }
 
 # Insertion is the latest arrival over a group of registers, and skew the
