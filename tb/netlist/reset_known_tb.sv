@@ -22,12 +22,12 @@ module reset_known_tb;
   localparam int SCAN_SAMPLES = 32;
 
   // Every reset pin is low from the start, which is where ring_rst_n falls.
-  // Each lane reset is held to the power-up limit, the 40 ns that lane_clk
-  // may take to start and then its own minimum. The NoC reset is held for
-  // its minimum only, so it ends before lane_clk runs. The ring reset is
-  // held past its minimum, so that ring_out_valid is also seen in reset.
+  // The lane and NoC resets are held to the power-up limit, the 40 ns that
+  // lane_clk may take to start and then their own minimum, because the NoC
+  // reset handshake needs the lane side to answer. The ring reset is held
+  // past its minimum, so that ring_out_valid is also seen in reset.
   real ring_release_ns = 40.0;
-  real noc_release_ns = NOC_MIN_RESET_NS;
+  real noc_release_ns = LANE_CLOCK_START_NS + NOC_MIN_RESET_NS;
   real lane_release_ns [4] = '{4{LANE_CLOCK_START_NS + LANE_MIN_RESET_NS}};
   real end_ns = 600.0;
 
@@ -222,9 +222,9 @@ module reset_known_tb;
       $display("note: ring_rst_n released at %.1f ns, before its minimum of %.1f ns", ring_release_ns,
                RING_MIN_RESET_NS);
     end
-    if (noc_release_ns < NOC_MIN_RESET_NS) begin
-      $display("note: noc_rst_n released at %.1f ns, before its minimum of %.1f ns", noc_release_ns,
-               NOC_MIN_RESET_NS);
+    if (noc_release_ns < LANE_CLOCK_START_NS + NOC_MIN_RESET_NS) begin
+      $display("note: noc_rst_n released at %.1f ns, before the power-up limit of %.1f ns",
+               noc_release_ns, LANE_CLOCK_START_NS + NOC_MIN_RESET_NS);
     end
     for (int port = 0; port < 4; port++) begin
       if (lane_release_ns[port] < LANE_CLOCK_START_NS + LANE_MIN_RESET_NS) begin
