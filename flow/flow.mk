@@ -99,9 +99,11 @@ $(B)/abstract/$(LEVEL).lef: $(B)/7_detail_place.odb flow/scripts/abstract.tcl $(
 # OpenROAD cannot read the layout tool's database, so it draws from the DEF.
 export PICTURE_RESOLUTION := 0.25
 $(REPORT_DIR)/layout.png: $(B)/7_detail_place.odb flow/scripts/picture.tcl
-	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
+	@PICTURE_DEF=$(B)/7_detail_place.def PICTURE_METAL=0 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
 	  > $(LOG_DIR)/picture.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 	@echo "picture in $@"
+
 
 # equivalence of the stitched netlist against the RTL
 equiv: $(B)/6_scan_stitch.odb | $(LOG_DIR)
@@ -203,7 +205,7 @@ PYTHON_EXE ?= python3
 export GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/merge_gds.py
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/merge_gds.py $(BLOCK_GDS_FILES)
 	@echo "gds of $(LEVEL)"
 	@$(PYTHON_EXE) flow/scripts/merge_gds.py $< $@ > $(LOG_DIR)/17_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/17_gds.log; exit 1; }
 	@tail -n 3 $(LOG_DIR)/17_gds.log
@@ -224,10 +226,18 @@ $(VIEW_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/abs
 $(VIEW_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 	@cp $< $@
 
-.PHONY: cts route final gds views
+.PHONY: cts route final gds views routed-picture
+routed-picture: $(REPORT_DIR)/layout_routed.png
 cts: $(B)/9_tree_repair.odb
 route: $(B)/14_antenna.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def $(REPORT_DIR)/final_timing.rpt $(B)/synth/$(DESIGN_NAME).v
 gds: final $(FINAL_DIR)/$(DESIGN_NAME).gds
 views: final $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).gds \
        $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# picture of the routed level
+$(REPORT_DIR)/layout_routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/picture.tcl
+	@PICTURE_DEF=$< PICTURE_METAL=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
+	  > $(LOG_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture_routed.log; exit 1; }
+	@echo "picture in $@"

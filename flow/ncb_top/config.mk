@@ -14,6 +14,7 @@ export MACRO_LEF_FILES := $(SRAM_LEF_FILES)
 export MACRO_LIB_FILES := $(SRAM_LIB_FILES)
 export BLOCK_LEF_FILES := build/ncb_port/views/ncb_port.lef
 export BLOCK_LIB_FILES := build/ncb_port/views/ncb_port_slow.lib
+export BLOCK_GDS_FILES := build/ncb_port/views/ncb_port.gds
 
 # floorplan
 # Widths across one band, west to east, and the spaces around the partitions.

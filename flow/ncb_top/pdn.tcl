@@ -38,13 +38,50 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # partitions
 # The core's M7 straps cross the partitions and land on their M6 straps,
-# which are their supply pins. The core's M6 straps stop a halo short of the
-# partitions, because those that ran up to a partition's west edge passed
-# within the spacing rule of its M6 pins there (259 router violations on
-# the two northern partitions, whose pins fell next to the straps).
-define_pdn_grid -name partition -macro -cells ncb_port -voltage_domains CORE -halo $::env(MACRO_HALO)
+# which are their supply pins.
+define_pdn_grid -name partition -macro -cells ncb_port -voltage_domains CORE -halo 0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# M6 strap ends at the partitions
+# The core's M6 straps that ran up to a partition's west edge passed within
+# the spacing rule of its M6 pins there (259 router violations on the two
+# northern partitions, whose pins fell next to the straps). Each such strap
+# is cut back by the macro halo, and the vias on the part cut off go too. A
+# halo on the partition grid would do the same, but it also dropped every
+# VSS strap on M7 over the partitions.
+set block [ord::get_db_block]
+set halo [dbu $::env(MACRO_HALO)]
+set trimmed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ncb_port"} {
+    continue
+  }
+  set edge [[$inst getBBox] xMin]
+  set low [[$inst getBBox] yMin]
+  set high [[$inst getBBox] yMax]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {[$box yMin] < $low || [$box yMax] > $high || [$box xMax] <= $edge - $halo || [$box xMin] >= $edge} {
+          continue
+        }
+        if {[$box isVia]} {
+          odb::dbSBox_destroy $box
+        } elseif {[$layer getName] eq "M6"} {
+          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [expr {$edge - $halo}] [$box yMax] STRIPE
+          odb::dbSBox_destroy $box
+          incr trimmed
+        }
+      }
+    }
+  }
+}
+puts "M6 straps cut back at the partitions: $trimmed"
+if {$trimmed == 0} {
+  error "no M6 strap reaches a partition's west edge; the cut-back found nothing to do"
+}
 
 save_checkpoint 4_pdn

@@ -1,16 +1,17 @@
-# Layout picture from the placed DEF, drawn by OpenROAD
+# Layout picture from a DEF, drawn by OpenROAD
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES) $::env(BLOCK_LEF_FILES)] {
   read_lef $lef
 }
-read_def $::env(RESULT_DIR)/7_detail_place.def
+read_def $::env(PICTURE_DEF)
 
-# cell and macro outlines only, without metal
+# Cell and macro outlines only, or with the routing layers from M2 up
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
+  set shown [expr {$::env(PICTURE_METAL) && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2}]
+  if {[$layer getType] in {ROUTING CUT} && !$shown} {
     lappend options -display_option [list Layers/[$layer getName] false]
   }
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(REPORT_DIR)/layout.png
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)
