@@ -410,6 +410,11 @@ A restart loses the flits that the far end had accepted from its NoC and not
 yet had acknowledged, and the flits in the restarting end's own buffers.
 Flits that the far end had acknowledged are delivered.
 
+With NoC resets at both ends close together, an end can go up on its own
+restart before the far end's restart markers reach it. It then drops, applies
+the far restart and takes a second restart entry, and the flits that its NoC
+gave it between the two entries are lost like any other unacknowledged flits.
+
 Free receive slots are latched in the lane domain per VC when a far restart
 is applied: first ``base`` takes the synchronized dequeue count, then the free
 slots are ``32 - (received - base)``, where ``received`` counts flits accepted
@@ -603,10 +608,12 @@ A synchronizer sees a reset only while its clock runs. At power-up the lane
 clock switch starts lane_clk only after the ring registers hold their reset
 values, which takes up to 40 ns from the start of the ring reset (three
 ring_clk cycles for the ring synchronizer, then the enables of the switch in
-both source domains). Each ``pN_lane_rst_n`` must therefore stay low at
-power-up until at least 52 ns after ``ring_rst_n`` has gone low, the 40 ns
-and then its own 12 ns. Later lane resets need only their minimum, as long as
-lane_clk runs.
+both source domains). Each ``pN_lane_rst_n`` and ``noc_rst_n`` must
+therefore stay low at power-up until at least 52 ns after ``ring_rst_n`` has
+gone low, the 40 ns and then their own 12 ns. ``noc_rst_n`` waits too,
+because the NoC reset handshake needs the lane side of each port to answer,
+and a handshake that starts before lane_clk runs can hold the power-up state
+of both sides. Later resets need only their minimum, as long as lane_clk runs.
 
 A lane reset alone takes the link down. The port retrains and resumes by a
 replay from the last ack, so no accepted flit and no credit is lost. A ring
@@ -757,11 +764,15 @@ Outline
 
 The die is about 135 um wide and 610 um tall (4.5:1). The four partitions,
 64 by 142 um each, are stacked along the east edge that faces the transceiver
-column, ``u_port0`` at the north. They stand 3 um in from the east edge, which
-leaves room for the top's lane-port buffers, and have 12 um routing channels
-between them. Each partition has its lane pins and lane clocks on its east
-edge, the ring in on its north and out on its south edge, and its NoC-side
-pins on its west edge. Partition pins are on M6.
+column, ``u_port0`` at the north. They stand 3 um in from the east edge and
+have 12 um routing channels between them. Each partition has its lane pins
+and lane clocks on its east edge, the ring in on its north and out on its
+south edge, and its NoC-side pins on its west edge. Partition pins are on M6.
+Each lane port of the top sits on the M6 track of the partition pin that it
+feeds, so that its net crosses the 3 um edge space as a straight wire. The
+partition buffers its lane pins itself, and the top puts no buffer on them,
+since 2,052 buffers would not fit in the edge space. The ring, test and scan
+ports on the north and south edges stay west of the partitions.
 
 West of each partition lies its port's band of the top, about 67 um wide and
 in front of the partition. The NoC ports of port N leave the west edge in
@@ -868,6 +879,33 @@ top's remainder comes to about 0.2 um2 per cell for the roughly 18,800 cells
 that are not side-bit flops. Both are plausible for ASAP7 logic with this
 share of flops, and the first synthesis will confirm or correct them.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5b4e165. Later changes need a reason from a
+sign-off report, a review finding or a failing test, and each names it.
+The frozen RTL synthesizes to the sizes below, and the die outlines are the
+ones that 52% utilization of each level's own cells and SRAMs gives.
+
+.. list-table:: Frozen sizes
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Registers
+     - Die (um)
+     - Core (um)
+   * - ``ncb_port``
+     - 28,553
+     - 6,977
+     - 63.936 x 139.320
+     - 61.776 x 137.160
+   * - ``ncb_top``, own cells
+     - 42,013
+     - 15,927
+     - 137.268 x 599.400 (4.37 to 1)
+     - 135.108 x 597.240
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -944,12 +982,21 @@ Clock trees
      - 250 ps
 
 The port register limit is 5% of the clock's period. The noc_clk tree starts
-at the middle of the west edge after the test mux and runs a buffered M7 trunk
-north and south. It is balanced with each partition's noc_clk latency, taken
-from the partition's timing view. The NoC ports run along the whole 610 um
-west edge and must stay within 50 ps, so the port strips get a separate tree
-target. The SRAM clock pins are connected to the register tree after the tree
-has been built, rather than on a separate macro tree.
+at the test mux, which sits beside the ``noc_clk`` port in the middle of the
+west edge. The top's registers get a tree of LVT buffers. The partitions get
+a trunk of their own, with a root buffer beside the mux and one buffer north
+and one south, each feeding two partitions. The tree builder would otherwise
+reach the partition pins through as many levels as a register, and then
+delay every top register by the partition's own latency on top of that. The
+flow then adds delay buffers ahead of the trunk, or ahead of the top's tree,
+until a partition register arrives within 15 ps of the top registers' mean
+at SS, taking the partition's latency from its timing view. In the first
+run, the top registers averaged 437 ps before this balancing and 538 ps after
+it, and the partition registers about 529 ps. The NoC ports run along the
+whole 610 um west edge and must stay within 50 ps. The SRAM clock pins are
+connected to the leaf net of the nearest flop after the tree has been built,
+rather than on a separate macro tree, which clocked them 150 ps ahead of the
+flops that they talk to.
 
 Each lane_clk tree starts at its partition's east edge. The lane clock pins
 go through the test muxes into the switch, and the tree is built from the
@@ -966,8 +1013,16 @@ Scan
 SDFH scan flops are swapped in after the floorplan and stitched by location
 after the first global placement, one set of chains per clock root. No chain
 crosses a level, and none ends on a synchronizer's first stage. The clock
-switch's enable flops and the stopped-source release stay off the chains.
-Hold in shift mode across the trees of one level is repaired in the flow.
+switch's enable flops, its falling-edge flops and the release stages have
+asynchronous clears or sets and no scan twin, so they stay off the chains.
+The release flops in the ring domain are on the ring chain, and test mode
+holds their clears off. Hold in shift mode across the trees of one level is
+repaired in the flow.
+
+In test mode each lane branch of the clock switch opens only after two
+scan_clk edges, when its release stages have taken the 0. A tester therefore
+gives two scan_clk pulses with ``test_mode`` and ``scan_en`` at 1 before the
+first shift that counts. The noc and ring chains shift from the first edge.
 
 .. list-table:: Scan chains
    :header-rows: 1
