@@ -105,8 +105,9 @@ sign-off has run.
      - A source without an edge for 16 ring_clk cycles is released by an
        asynchronous clear. STATUS shows the source in use, and the rate switch
        is done in a stated order (write, poll, stop the PLL).
-     - rate-switch run, and a netlist simulation of switches in both directions
-       with the old source stopped before and during the switch (planned)
+     - rate-switch run, and the netlist simulation of switches in both
+       directions with the old source stopped before and during the switch
+       (``make rate-switch-top``, on the routed netlists)
    * - 9
      - In shift mode the switch's flops on lane_clk_a and lane_clk_b had no
        clock, so ``check_setup`` fails and they sit on no chain.
@@ -121,6 +122,7 @@ sign-off has run.
      - minor
      - One test mux per clock, at the top's roots of noc_clk and ring_clk.
      - sign-off hold in shift at the top, flat timing in shift
+       (``make flat-timing``)
    * - 11
      - Case analysis that holds the live ICG enable at 1 passes no edge in the
        flow's timer, so the lane registers go untimed and unrepaired.
@@ -180,7 +182,7 @@ sign-off has run.
      - minor
      - Views are written with both lane clocks live, and our flat timing judges
        each mode across the levels.
-     - flat timing per mode and corner
+     - flat timing per mode and corner (``make flat-timing``)
    * - 19
      - NoC data equal to a lane's alignment marker took the link down, and it
        did not come back up.
@@ -195,7 +197,7 @@ sign-off has run.
      - An AND gate after each ICG, closed by the release before the other
        branch is enabled.
      - rate-switch run with the stopped clock resting high and low, and the
-       netlist simulation of switches (planned)
+       netlist simulation of switches (``make rate-switch-top``)
    * - 21
      - A NoC reset while lane_clk was stopped delivered old flits, because the
        lane-side FIFO pointer had not been cleared.
@@ -209,9 +211,9 @@ sign-off has run.
      - serious
      - The far end's markers carry its free slots, latched when its dequeue
        counts restart, and the restarted end grants only those.
-     - message model. The bench resets both ends of a link together, because
-       they share ``noc_rst_n``; a NoC reset of one end needs a second bench
-       with its own instance (planned)
+     - message model, and the two-instance testbench (``tb/pair``): a NoC
+       reset of one end at full and half rate, the model's two double-restart
+       sequences, and resets of both ends at random times
    * - 23
      - At half rate a NoC reset could send a valid header with false credits.
      - serious

@@ -27,6 +27,13 @@ modes = ["full", "half"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# Two bridges linked port by port, each with its own resets, for a NoC reset
+# of one end alone and the protocol model's two double-restart sequences
+[[extra_bench]]
+top = "ncb_pair_tb"
+files = ["model/ncb_model_pkg.sv", "tb/pair/ncb_pair_pkg.sv", "tb/pair/ncb_pair_agent.sv", "tb/pair/ncb_pair_channel.sv", "tb/pair/ncb_pair_tb.sv"]
+plusargs = ["+test=reset_a +seed=1", "+test=reset_a_half +seed=2", "+test=second_reset_before_header +seed=3", "+test=restart_answered_earlier +seed=4", "+test=both_ends +seed=5 +verilator+rand+reset+2"]
+
 # Macros
 [[macro]]
 name = "fakeram_256x128"
@@ -75,3 +82,10 @@ reason = "NOC_STATUS levels into ring_clk through u_top_registers.u_status_sync"
 scheme = "other"
 from = ["u_port*.rx_count", "u_port*.rx_restart", "u_port*.rx_data", "u_port*.rx_vc", "u_port*.rx_last", "u_port*.rx_ack", "u_port*.rx_credit", "u_port*.rx_epoch"]
 reason = "RX FIFO head of each partition, stored in lane_clk and read through the pointer mux only after its write pointer has passed u_rx_fifo.u_sync_write, a structure that the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+modes = ["full", "half"]
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan data into the partitions' lane chains, which in full and half mode reaches no register, since scan_en holds every scan flop on its functional input; the constraints time the scan ports in shift only"
