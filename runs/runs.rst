@@ -72,7 +72,41 @@ row.
      - not routed
      - not recorded
 
+   * - `ncb_port_signoff_freeze`_
+     - ncb_port
+     - RTL of 5b4e165 (frozen)
+     - sign-off (25 checks pass)
+     - +10.2 (SS, full and half)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 5,532
+   * - `top_route`_
+     - ncb_top
+     - 1082908, clock tree of 90f50df
+     - GDS
+     - +26.7 (noc_clk, flow SDC, extracted)
+     - 0
+     - +9.9 (FF)
+     - 1 gcell edge at global route
+     - 0
+     - TOP_AREA
+   * - `top_signoff`_
+     - ncb_top
+     - same layout
+     - sign-off
+     - TOP_SETUP
+     - 0
+     - TOP_HOLD
+     - as above
+     - TOP_DRC
+     - TOP_AREA
+
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
 .. _top_placement: top_placement.rst
 .. _ncb_port_signoff: ncb_port_signoff.rst
+.. _ncb_port_signoff_freeze: ncb_port_signoff_freeze.rst
+.. _top_route: top_route.rst
+.. _top_signoff: top_signoff.rst

@@ -10,7 +10,8 @@ NoC payload at the full lane rate. It is built in ASAP7 for a 1.0 GHz NoC
 clock at SS, 0.63 V, 100 C, as a partition `ncb_port` placed four times
 under a top `ncb_top` that holds the NoC engines and all 24 SRAMs. The
 picture shows the placed top: four partitions on the east edge, and west of
-each its band with two replay banks and four register files.
+each its band with two replay banks and four register files. Pictures of
+both routed levels are in `doc/images/`.
 
 The design is described in `doc/specification.rst` (the specification,
 with floorplan and clocking), `doc/interface.rst` (ports and registers),
@@ -19,39 +20,51 @@ Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** The RTL, testbench, protocol models, three-mode
-constraints and the flow of both levels through detailed placement are in
-place, and the partition has been routed to GDS and through a whole sign-off
-run, which passes everything but its mutant score. The top has not been routed yet. The RTL is not frozen.
+**Not signed off.** Both levels have been taken from the frozen RTL
+(commit 5b4e165) through the whole flow to GDS and through a whole
+`signoff run` each. The partition passes every check but the comparison with
+its earlier recorded figures. The top fails four checks, for reasons listed
+in `signoff/pending` and `runs/top_signoff.rst`. The project's own checks
+(layout and clock figures, flat timing across the levels, scan shift, reset,
+rate switches, netlist latencies, protocol models) have all run. Figures
+below come from the runs named in the table, on the RTL of 5b4e165 and the
+flow of the commit given.
 
 | Target | Specification | Measured | Where from | State |
 |---|---|---|---|---|
-| Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s | bench `workload`, commit 983c884 | met on RTL |
-| Credit return, full / half rate | 25 / 45 ns | 15.25 / 27.25 ns | bench `latency_full`, `latency_half`, 983c884 | met on RTL |
-| Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 52.0 ns | same runs | met on RTL |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 99.8% | `signoff --only coverage`, 983c884 | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 | `signoff --only mutants`, 983c884 | open, listed in `signoff/pending` |
-| Partition cells | about 26,000 planned | 28,263 (`DESKEW_DEPTH` 2) | synthesis, 9cee70a | within the size check |
-| Top's own cells | about 28,000 planned | 42,013 | synthesis, 9cee70a | within the size check (51,000) |
-| Starting utilization | 52% | 51.9% partition, 52.0% top | floorplan, b38db0c | met |
-| Channels between partitions | at most 12 um | 12 um | top floorplan | met |
-| Partition sign-off | SIGNOFF PASS | 24 checks pass; equiv passes after a flow fix; mutants 21 of 30 | `signoff run --record`, partition RTL of f5e47d2 | open (mutants) |
-| Partition setup / hold, all modes | 0 ps | +11.6 ps (SS) / +4.5 ps (FF); shift +5.18 ns / +10.3 ps | same run | met |
-| lane_clk insertion through the mux | at most 420 ps | 304 ps (SS) | first partition route, RTL of 3cb66bb | met in the partition |
-| noc_clk insertion | at most 600 ps | 297 ps in the partition | same | top trunk not built |
-| Skew | 80 ps per domain, 100 ps noc_clk across levels | 89.5 ps over all partition clocks (sign-off figure) | partition sign-off, f5e47d2 | per-domain script not written |
-| Static IR drop | 1.0% partition, 2.0% top | 0.16% partition | partition sign-off, f5e47d2 | top not run |
-| SLVT share | at most 32% | 0 (RVT and LVT only) | synthesis settings | met |
-| Partition DRC, LVS, routing | clean | 0, pass, 0 violations | same run | met |
-| Top placement, slow corner, ideal clocks | within about 5% | noc_clk +10.7 ps, lane +748.6 ps, shift +4,212.7 ps | `make place-top`, 9cee70a | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run --record`, RTL 5b4e165, partition flow as of 1082908 | met |
+| Top sign-off | SIGNOFF PASS | fails electrical, slack (hold at the lane inputs), ir; see `runs/top_signoff.rst` | `signoff run --record`, RTL 5b4e165, flow 1082908 and clock tree of 90f50df | open, listed |
+| Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s (three VCs 94.9) | bench `workload`, both sign-off runs | met |
+| Credit return, full / half | 25 / 45 ns | 15.25 / 24.75 ns on RTL and routed netlist | bench latency runs; `make latency-netlist` | met |
+| Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 48.0 ns on RTL and routed netlist | same runs | met |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.6% (partition), 99.8% / 99.8% (top) | sign-off coverage | met |
+| Mutants, all / control | 85% / 70% | 93.3% / 80% (partition), 26 of 30 (top's own bench) | sign-off mutants | met |
+| Synthesized cells | about 26,000 / 28,000 planned | 28,553 partition, 42,013 top | RTL freeze, 5b4e165 | within the size check |
+| Die at 52% | 4.5 to 1 | partition 63.936 x 139.320 um, top 137.268 x 599.400 um (4.37 to 1) | floorplan | frozen |
+| Starting utilization | 52% | 52.0% both levels | `make own-checks` | met |
+| Channels between partitions | at most 12 um | 11.976 um | `make own-checks` | met |
+| Setup, all modes and corners | 0 ps | partition +10.2 ps (SS); top passes | sign-off slack | met |
+| Hold, all modes and corners | 0 ps | partition +5.5 ps (FF); top -206.7 ps at the lane inputs (views), +9.9 ps flat (FF) | sign-off slack; `make flat-timing` | open (tool, flat passes) |
+| Flat timing across the levels | no miss | full and half pass; shift fails hold, -189.1 ps (SS) | `make flat-timing` | open, listed |
+| lane_clk insertion through the mux | at most 420 ps | 309.3 ps (SS, flat), 332.8 ps (partition alone) | `make flat-timing`, `make own-checks` | met |
+| noc_clk insertion | at most 600 ps | 534.6 ps (SS, flat) | `make flat-timing` | met |
+| Skew | 80 ps per domain, 100 ps noc_clk across levels | lane 13.1 ps, noc across levels 71.0 ps; noc over the top alone 84.6 ps | `make flat-timing`, `make own-checks` | open (top noc 84.6 ps) |
+| Static IR drop | 1.0% partition, 2.0% top | 0.22% partition; top 231% at the end register files | sign-off ir | open, listed |
+| SLVT share | at most 32% | 0% | `make own-checks` | met |
+| DRC, LVS, routing | clean | partition 0, pass, 0; top LVS pass, 0 router violations, DRC TOP_DRC | sign-off | TOP_DRC_STATE |
+| Rate switches on the netlist | no lane_clk phase under 1 ns | 1,352 of 1,352 switches, shortest phase 1.000 ns | `make rate-switch-top`, routed netlists, zero delay | met |
+| Scan shift | every chain | 44 chains bit-exact (lane 991 to 992, noc 904 and 1,440, ring 88 and 198 flops) | `make scan-shift-top` | met |
+| Known outputs after reset | no X | 6,136 samples of 15 outputs | `make reset-known` | met |
+| Protocol models | no error | all five runs pass; the old armed flag fails as expected | `make model` | met |
 
-What is open, in short: the mutant score is one short; the protocol model
-finds two sequences with a second NoC reset inside one restart, whose fix (a
-restart number in the markers) passes in the model and is not yet in the
-RTL; a NoC reset of one end alone is covered by the model only; the top's
-clock trees, routing and sign-off, flat timing across the levels, the scan
-shift simulation and the netlist rate-switch simulation have not run. Each
-miss that a check reports stands in `signoff/pending`.
+What is open, in short: the top's lane ports have no port
+buffer (electrical); hold at the lane inputs fails in the views, because
+the command counts the lane budgets from the port at a level where the lane
+clocks reach only the partitions (a "tool:" row; flat timing meets it in full
+and half); the register files at the die's ends are cut off from the power
+grid's M7 (IR drop); flat timing fails hold in shift inside the partitions;
+the top's noc_clk skew is 84.6 ps against 80. Each stands in
+`signoff/pending` with its figure, cause and fix.
 
 ## Building
 
@@ -68,7 +81,11 @@ the steps each one runs. The ASAP7 platform is read from
 | `make sram-test` | the SRAM wrapper test |
 | `make synth-port`, `make place-port` | the partition through synthesis, or detailed placement |
 | `make gds-port`, `make views-port` | the partition to GDS, and its LEF and Liberty per corner |
-| `make synth-top`, `make place-top` | the top, on the partition's routed views |
+| `make synth-top`, `make place-top`, `make gds-top` | the top, on the partition's routed views, to placement or to GDS |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
+| `make own-checks`, `make flat-timing` | layout and clock figures of each level, and flat timing across the levels |
+| `make scan-shift-top`, `make reset-known`, `make rate-switch-top`, `make latency-netlist` | the netlist simulations |
+| `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make model` | the protocol models (needs the `rumur` package) |
 
 `build/` holds every result and is never committed.
