@@ -193,18 +193,19 @@ foreach entry $direct {
 # Trunks into the partitions
 # Each clock's four partition pins get a trunk: a root buffer beside the
 # clock's source and one buffer north and one south, each feeding two
-# partitions. Delay buffers then go ahead of a trunk, of a tree or of the noc
-# test mux's scan leg until the registers behind them meet, in this order:
+# partitions. Delay buffers then go ahead of a trunk, of a tree or of a test
+# mux's scan leg until the registers behind them meet, in this order:
 #   noc_clk: partition registers with the top's, in the functional modes
 #   ring_clk: the same
+#   scan_clk: the top's ring registers with its noc registers, in shift
 #   scan_clk: the partitions' lane registers with the top's noc registers
 # Shift mode runs every tree from scan_clk, and a functional crossing
-# becomes a hold check there, so the lane trees must meet the noc tree in
-# shift too. The top's ring tree is left about 200 ps behind its noc tree in
-# shift, and hold repair pads the few paths between them. Delaying the whole
-# noc tree to the ring's took nine delay buffers, which scale with the corner
-# unlike the trees, and left the partitions' lane registers 110 ps early at
-# FF. A partition's own latency behind each pin comes from its timing view.
+# becomes a hold check there, so the trees must meet in shift too. Inside
+# each partition, the noc, ring and lane registers then meet as well: with
+# the top's ring tree left 200 ps behind its noc tree in shift, flat timing
+# read 3,250 hold misses inside the partitions. A partition's own latency
+# behind each pin comes from its timing view.
+
 proc view_latency {pin_name} {
   set view [lindex $::env(BLOCK_LIB_FILES) 0]
   set file [open $view]
@@ -373,6 +374,7 @@ set noc_trunk [build_trunk noc_clk $noc_net noc_trunk u_noc_clock_mux.u_mux]
 set ring_trunk [build_trunk ring_clk $ring_net ring_trunk u_ring_clock_mux.u_mux]
 set scan_trunk [build_trunk scan_clk $scan_net scan_trunk u_noc_clock_mux.u_mux]
 set noc_scan_leg [list u_noc_clock_mux.u_mux/B1]
+set ring_scan_leg [list u_ring_clock_mux.u_mux/B1]
 detailed_placement
 
 array set groups [list \
@@ -384,7 +386,9 @@ array set groups [list \
 
 balance "noc_clk trunk" 0 partition_noc top_noc noc_trunk noc_tree
 balance "ring_clk trunk" 0 partition_ring top_ring ring_trunk ring_tree
-balance "scan_clk trunk" 1 partition_scan top_noc scan_trunk noc_scan_leg
+balance "scan_clk into the ring tree" 1 top_ring top_noc ring_scan_leg noc_scan_leg
+set both_scan_legs [concat $noc_scan_leg $ring_scan_leg]
+balance "scan_clk trunk" 1 partition_scan top_noc scan_trunk both_scan_legs
 
 detailed_placement
 check_placement -verbose
