@@ -84,7 +84,7 @@ row.
      - 5,532
    * - `top_route`_
      - ncb_top
-     - 1082908, clock tree of 90f50df
+     - fbdb919
      - GDS
      - +26.7 (noc_clk, flow SDC, extracted)
      - 0

@@ -2,8 +2,8 @@ Top sign-off, first full run
 ============================
 
 A whole ``signoff run signoff/ncb_top.toml --record`` on the top routed from
-the frozen RTL (5b4e165) with the flow of commit 1082908 and the clock tree
-of 90f50df, the partitions read as their routed views. It ran on eight
+the frozen RTL (5b4e165) with the flow of commit fbdb919, the partitions
+read as their routed views. It ran on eight
 threads. An earlier run on the layout before the power-grid fix is kept
 below for what it found.
 

@@ -33,7 +33,7 @@ flow of the commit given.
 | Target | Specification | Measured | Where from | State |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run --record`, RTL 5b4e165, partition flow as of 1082908 | met |
-| Top sign-off | SIGNOFF PASS | fails electrical, slack (hold at the lane inputs), ir; see `runs/top_signoff.rst` | `signoff run --record`, RTL 5b4e165, flow 1082908 and clock tree of 90f50df | open, listed |
+| Top sign-off | SIGNOFF PASS | fails electrical, slack (hold at the lane inputs), ir; see `runs/top_signoff.rst` | `signoff run --record`, RTL 5b4e165, flow of fbdb919 | open, listed |
 | Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s (three VCs 94.9) | bench `workload`, both sign-off runs | met |
 | Credit return, full / half | 25 / 45 ns | 15.25 / 24.75 ns on RTL and routed netlist | bench latency runs; `make latency-netlist` | met |
 | Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 48.0 ns on RTL and routed netlist | same runs | met |
