@@ -140,6 +140,7 @@ handoff: views-port views-top
 	    build/$$level/final/$$level.v build/$$level/final/$$level.spef $(HANDOFF_DIR)/$$level/ || exit 1; \
 	  cp -r constraints/$$level $(HANDOFF_DIR)/$$level/constraints || exit 1; \
 	  python3 flow/scripts/black_box.py build/$$level/final/$$level.v $$level $(HANDOFF_DIR)/$$level/$${level}_bb.v || exit 1; \
+	  python3 flow/scripts/pin_order.py build/$$level/final/$$level.def $(HANDOFF_DIR)/$$level/$${level}_pins.csv || exit 1; \
 	done
 	@echo "hand-off views in $(HANDOFF_DIR)"
 

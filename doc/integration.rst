@@ -48,6 +48,10 @@ The partition's views have the same names with ``ncb_port`` in place of
      - ``ncb_top_bb.v``
      - the ports of ``ncb_top`` with no logic, written from the routed
        netlist by ``flow/scripts/black_box.py``
+   * - pin order
+     - ``ncb_top_pins.csv``
+     - every pin with its edge, layer and position, written from the routed
+       DEF by ``flow/scripts/pin_order.py``
 
 The SRAMs have typical-only Liberty views (``fakeram_256x128`` and
 ``fakeregfile_128x64``), so all timing and power figures of the top that pass
@@ -78,44 +82,44 @@ Pins
    * - south
      - ``ring_out_valid``, ``ring_out_data``, ``scan_out``
 
-Port 0 is at the north end. With the planned outline of 135 by 610 um, the
-lane pins of each port lie within the 142 um of its partition, measured up
-from the south edge of the die:
+Port 0 is at the north end. On the die of 137.268 by 599.400 um, the lane
+pins of each port lie within the height of its partition, measured up from
+the south edge of the die:
 
-.. list-table:: Planned east-edge ranges
+.. list-table:: East-edge ranges of the lane pins (routed layout)
    :header-rows: 1
 
    * - Port
      - From (um)
      - To (um)
    * - 0
-     - 465
-     - 607
+     - 464.656
+     - 582.544
    * - 1
-     - 311
-     - 453
+     - 313.360
+     - 431.248
    * - 2
-     - 157
-     - 299
+     - 162.064
+     - 279.952
    * - 3
-     - 3
-     - 145
+     - 10.768
+     - 128.656
 
 Transceiver pin order
 ~~~~~~~~~~~~~~~~~~~~~
 
 Lane ``k`` of a port carries bits ``[64k+63:64k]`` of ``pN_lane_rx_data``
-and ``pN_lane_tx_data``. Within a port's range, from north to south, the east
-edge holds:
-
-#. lane 0: ``rx[0]`` to ``rx[63]``, then ``tx[0]`` to ``tx[63]``
-#. lane 1: ``rx[64]`` to ``rx[127]``, then ``tx[64]`` to ``tx[127]``
-#. ``pN_lane_clk_a``, ``pN_lane_clk_b``, ``pN_lane_rst_n``
-#. lane 2: ``rx[128]`` to ``rx[191]``, then ``tx[128]`` to ``tx[191]``
-#. lane 3: ``rx[192]`` to ``rx[255]``, then ``tx[192]`` to ``tx[255]``
-
-The lane clocks sit at the middle of the range because each lane_clk tree
-starts there. The exact positions and the pin layer are in the LEF.
+and ``pN_lane_tx_data``. Each lane pin of the top sits on the M6 track of
+the partition pin that it feeds, 3 um away, so the order along the east edge
+is the partition's own pin order. That order follows the placement of the
+lane registers inside the partition, so the lanes' bits interleave rather
+than run in lane groups; every port has the same order, shifted by the
+partition pitch of 151.296 um. ``pN_lane_clk_a``, ``pN_lane_clk_b`` and
+``pN_lane_rst_n`` sit together near the middle of the range, 60 um above
+its south end. ``make handoff`` writes the whole order, with each pin's
+layer and position, as ``ncb_top_pins.csv`` (generated from the routed DEF
+by ``flow/scripts/pin_order.py``), and the transceiver's bumps follow that
+file.
 
 Clocks and resets
 -----------------
