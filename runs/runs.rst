@@ -91,17 +91,17 @@ row.
      - +9.9 (FF)
      - 1 gcell edge at global route
      - 0
-     - TOP_AREA
+     - 12,808
    * - `top_signoff`_
      - ncb_top
      - same layout
      - sign-off
-     - TOP_SETUP
+     - +32.9 (sign-off)
      - 0
-     - TOP_HOLD
+     - -206.7 (lane inputs, views)
      - as above
-     - TOP_DRC
-     - TOP_AREA
+     - 0
+     - 12,808
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst

@@ -24,8 +24,14 @@ below for what it found.
        setup passes in every mode and corner
    * - ir
      - fail: 231% on VDD and 253% on VSS at the end register files
-   * - LAST_CHECKS
-     - LAST_RESULTS
+   * - drc, mutants, goals
+     - pass (DRC took 78 minutes)
+   * - clocks, sdc, constrained, exceptions
+     - error: the timing audit of full mode at SS had not finished after the
+       command's 60 minutes, on a machine that also ran CI and two layouts
+   * - levels
+     - fail: it read an earlier partition run's report, not the recorded
+       passing one
 
 The slack failures come from how port budgets are counted at this level::
 
@@ -46,7 +52,7 @@ rows stop a 2 um macro halo short of the partitions, so the 3 um edge space
 east of them has none, and the port buffers that the flow first put in went
 west of the partitions. The fix is to give the edge space rows of its own.
 
-The IR failure is a fault of the power grid's plan. M5 and M7 both run
+The IR failure was first read as a fault of the power grid's plan. M5 and M7 both run
 north-south, and the top keeps its M6 straps off the SRAMs so that the
 east-west buses have M6 to themselves there. Over the register-file column,
 then, no via joins M7 to the M5 straps that feed the SRAMs' M4 pins, and
@@ -57,8 +63,10 @@ of it::
    fail drop/VDD: 231.08 % (at most 2), 1.62e+03 mV at
         u_engine0.u_rx.g_pair[0].g_half[0].u_sram.u_macro (58.774, 580.272)
 
-M6 straps over the column at a coarse pitch would cure it, for a few of the
-bus tracks.
+A trial layout with M6 straps over the column at four times the core pitch,
+which joins M7 to those M5 straps, read 229.7% (``--only`` run on that
+layout), so this is not the cause, or not the whole of it. The trial is not
+kept; the cause is still open.
 
 The first run, on the layout whose partition grid had a halo, also failed
 grid and lvs: the halo dropped every VSS strap on M7 over the partitions,

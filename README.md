@@ -33,7 +33,7 @@ flow of the commit given.
 | Target | Specification | Measured | Where from | State |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run --record`, RTL 5b4e165, partition flow as of 1082908 | met |
-| Top sign-off | SIGNOFF PASS | fails electrical, slack (hold at the lane inputs), ir; see `runs/top_signoff.rst` | `signoff run --record`, RTL 5b4e165, flow of fbdb919 | open, listed |
+| Top sign-off | SIGNOFF PASS | 21 checks pass (DRC, LVS, bench, equiv, crossings among them); fails electrical, slack (hold at the lane inputs), ir, levels; clocks, sdc, constrained, exceptions not judged (audit run timed out); see `runs/top_signoff.rst` | `signoff run --record`, RTL 5b4e165, flow of fbdb919 | open, listed |
 | Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s (three VCs 94.9) | bench `workload`, both sign-off runs | met |
 | Credit return, full / half | 25 / 45 ns | 15.25 / 24.75 ns on RTL and routed netlist | bench latency runs; `make latency-netlist` | met |
 | Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 48.0 ns on RTL and routed netlist | same runs | met |
@@ -51,7 +51,7 @@ flow of the commit given.
 | Skew | 80 ps per domain, 100 ps noc_clk across levels | lane 13.1 ps, noc across levels 71.0 ps; noc over the top alone 84.6 ps | `make flat-timing`, `make own-checks` | open (top noc 84.6 ps) |
 | Static IR drop | 1.0% partition, 2.0% top | 0.22% partition; top 231% at the end register files | sign-off ir | open, listed |
 | SLVT share | at most 32% | 0% | `make own-checks` | met |
-| DRC, LVS, routing | clean | partition 0, pass, 0; top LVS pass, 0 router violations, DRC TOP_DRC | sign-off | TOP_DRC_STATE |
+| DRC, LVS, routing | clean | partition 0, pass, 0; top DRC pass, LVS pass, 0 router violations | sign-off | met |
 | Rate switches on the netlist | no lane_clk phase under 1 ns | 1,352 of 1,352 switches, shortest phase 1.000 ns | `make rate-switch-top`, routed netlists, zero delay | met |
 | Scan shift | every chain | 44 chains bit-exact (lane 991 to 992, noc 904 and 1,440, ring 88 and 198 flops) | `make scan-shift-top` | met |
 | Known outputs after reset | no X | 6,136 samples of 15 outputs | `make reset-known` | met |
@@ -62,7 +62,7 @@ buffer (electrical); hold at the lane inputs fails in the views, because
 the command counts the lane budgets from the port at a level where the lane
 clocks reach only the partitions (a "tool:" row; flat timing meets it in full
 and half); the register files at the die's ends are cut off from the power
-grid's M7 (IR drop); flat timing fails hold in shift inside the partitions;
+grid (IR drop, cause not yet found); flat timing fails hold in shift inside the partitions;
 the top's noc_clk skew is 84.6 ps against 80. Each stands in
 `signoff/pending` with its figure, cause and fix.
 
