@@ -22,6 +22,9 @@ export PINS_EAST := lane_clk_a lane_clk_b lane_rst_n lane_rx_data* lane_tx_data*
 export PINS_WEST := noc_clk noc_rst_n port_rst link_up rx_* tx_* replay_* deq_*
 export PINS_NORTH := ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in*
 export PINS_SOUTH := ring_out_* scan_out*
+# The pin plan keeps the pins off the straps of the power grid, which comes
+# later, so it reads their settings.
+LEVEL_FLOORPLAN_VARS := STRAP_M5 STRAP_M6
 
 # power grid
 # straps: width, pitch and offset

@@ -30,13 +30,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL)
 
-# pins by interface
-set_io_pin_constraint -pin_names [ports_matching $::env(PINS_EAST)] -region right:*
-set_io_pin_constraint -pin_names [ports_matching $::env(PINS_WEST)] -region left:*
-set_io_pin_constraint -pin_names [ports_matching $::env(PINS_NORTH)] -region top:*
-set_io_pin_constraint -pin_names [ports_matching $::env(PINS_SOUTH)] -region bottom:*
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -corner_avoidance 2
+# pins by lane and by bus
+source $::env(FLOW_DIR)/ncb_port/pins.tcl
 
 set report [open $report_dir/floorplan.rpt w]
 puts $report [format "synthesized cell area  %.1f um2" $cell_area]
