@@ -148,6 +148,61 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -halo_width_x $halo \
   -halo_width_y $halo
 
+# Rows in the edge space
+# Tapcell keeps every row a macro halo away from the partitions, which leaves
+# the strip between a partition's east edge and the core edge without rows.
+# Each row cut there gets a short twin in the strip, with the orientation of
+# its western part, so that the followpin rails land on it. The twin starts
+# two sites clear of the partition, whose own M2 wires reach 0.085 um from its
+# edge, and ends in a tap cell at each side like the rows that tapcell made.
+set core [$block getCoreArea]
+set site_dbu [$site getWidth]
+set halo_dbu [dbu $halo]
+set tap_master [$db findMaster $::env(TAP_CELL)]
+set tap_width [$tap_master getWidth]
+set edge_rows 0
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  set row_start [expr {[$box xMax] + 2 * $site_dbu}]
+  set row_sites [expr {([$core xMax] - $row_start) / $site_dbu}]
+  set cut [dict create]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] - $halo_dbu || [$row_box yMin] >= [$box yMax] + $halo_dbu} {
+      continue
+    }
+    if {[$row_box xMax] > [$box xMin]} {
+      error "row [$row getName] runs into partition $name"
+    }
+    if {![regexp {^ROW_([0-9]+)} [$row getName] -> index]} {
+      error "row [$row getName] has no row number"
+    }
+    dict set cut [$row_box yMin] [list $index [$row getOrient]]
+  }
+  dict for {y entry} $cut {
+    lassign $entry index orient
+    odb::dbRow_create $block ROW_${index}_edge $site $row_start $y $orient HORIZONTAL $row_sites $site_dbu
+    set right_orient [expr {$orient eq "R0" ? "MY" : "R180"}]
+    foreach {side x tap_orient} [list Left $row_start $orient \
+        Right [expr {$row_start + $row_sites * $site_dbu - $tap_width}] $right_orient] {
+      set tap [odb::dbInst_create $block $tap_master PHY_EDGE_ROW_${index}_edge_$side]
+      $tap setOrient $tap_orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus LOCKED
+    }
+    incr edge_rows
+  }
+
+  # The strip is kept for the lane port buffers, which come with the clock
+  # tree, so that placement puts no other cell there. The blockage stops
+  # short of the tap cells, which the placement check would flag under it.
+  set low [tcl::mathfunc::min {*}[dict keys $cut]]
+  set high [expr {[tcl::mathfunc::max {*}[dict keys $cut]] + [$site getHeight]}]
+  odb::dbBlockage_create $block [expr {$row_start + $tap_width}] $low \
+    [expr {$row_start + $row_sites * $site_dbu - $tap_width}] $high
+}
+puts "edge space rows: $edge_rows of $row_sites sites"
+
 # M7 share of the fabric
 # Stripes of 16 tracks in every 48 run the full height of the die. They start
 # from the core edge like the grid's M7 straps, which fall between them.
