@@ -15,6 +15,8 @@ lassign $::env(STRAP_M7) m7_width m7_pitch m7_offset
 # standard cells
 # The M7 straps are the top's supply pins. Their pitch is a whole number of
 # the fabric's M7 periods, so that each pair falls between two blocked stripes.
+# A strap closer than the M7 spacing to a blocked stripe is left out without a
+# warning, so the offset keeps each pair about 0.33 um clear of both stripes.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(POWER_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -27,13 +29,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
-# The core grid's M5 straps cross the SRAMs' M4 supply pins. An SRAM grid that
-# owns M6 but draws no strap there keeps the core's M6 straps off the SRAMs,
-# so that the east-west buses have M6 to themselves over them.
+# The core grid's M5 and M6 straps run across the SRAMs and their halos, and
+# the M5 straps take the SRAMs' M4 supply pins. The SRAM grid must not own M6,
+# because that clears the core's M6 straps from each SRAM and its halo. A
+# register file column then draws its current along two M5 straps per net
+# from the column ends, which gave over 200 % static drop at the northern and
+# southern ports.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE \
   -halo $::env(MACRO_HALO)
-add_pdn_stripe -grid sram -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset \
-  -number_of_straps 0
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # partitions
@@ -44,14 +47,33 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# M7 pairs
+# Every full-height VDD strap on M7 must have its VSS partner.
+set block [ord::get_db_block]
+set core_height [[$block getCoreArea] dy]
+set straps [dict create VDD 0 VSS 0]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] >= $core_height} {
+        dict incr straps $net_name
+      }
+    }
+  }
+}
+puts "full-height M7 straps: $straps"
+if {[dict get $straps VDD] == 0 || [dict get $straps VDD] != [dict get $straps VSS]} {
+  error "the M7 straps are not in pairs ($straps); check STRAP_M7 against the fabric's blocked stripes"
+}
+
 # M6 strap ends at the partitions
 # The core's M6 straps that ran up to a partition's west edge passed within
 # the spacing rule of its M6 pins there (259 router violations on the two
 # northern partitions, whose pins fell next to the straps). Each such strap
 # is cut back by the macro halo, and the vias on the part cut off go too. A
 # halo on the partition grid would do the same, but it also dropped every
-# VSS strap on M7 over the partitions.
-set block [ord::get_db_block]
+# VSS strap on M7 over the partitions. With the present M7 offset the straps
+# end at the last M5 strap west of the partitions, and none is cut.
 set halo [dbu $::env(MACRO_HALO)]
 set trimmed 0
 foreach inst [$block getInsts] {
@@ -80,8 +102,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts "M6 straps cut back at the partitions: $trimmed"
-if {$trimmed == 0} {
-  error "no M6 strap reaches a partition's west edge; the cut-back found nothing to do"
-}
 
 save_checkpoint 4_pdn
