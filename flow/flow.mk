@@ -63,7 +63,7 @@ SCAN_VARS := SCAN_SWAP_CELLS SCAN_CHAINS SCAN_CLOCK_ROOTS SCAN_EXCLUDE SCAN_SYNC
 PDN_VARS := POWER_PIN_LAYER STRAP_M5 STRAP_M6
 PLACE_VARS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-$(eval $(call layout_stage,floorplan,2_floorplan,1_synth.v,$(FLOORPLAN_VARS) BLOCK_LEF_FILES BLOCK_LIB_FILES,$(LEVEL_FLOORPLAN_VARS),$(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES)))
+$(eval $(call layout_stage,floorplan,2_floorplan,1_synth.v,$(FLOORPLAN_VARS) BLOCK_LEF_FILES BLOCK_LIB_FILES,$(LEVEL_FLOORPLAN_VARS),$(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES) $(wildcard flow/$(LEVEL)/pins.tcl)))
 $(eval $(call layout_stage,scan_swap,3_scan_swap,2_floorplan.odb,$(SCAN_VARS)))
 $(eval $(call layout_stage,pdn,4_pdn,3_scan_swap.odb,$(PDN_VARS),$(LEVEL_PDN_VARS)))
 $(eval $(call layout_stage,global_place,5_global_place,4_pdn.odb,$(PLACE_VARS)))
@@ -146,7 +146,7 @@ REPAIR_VARS := SETUP_MARGIN HOLD_MARGIN REPAIR_EXCEPTIONS
 ROUTE_VARS := LAYER_ADJUSTMENT ROUTE_REPAIR_DESIGN CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FILL_VARS := FILL_CELLS
 
-$(eval $(call layout_stage,clock_tree,8_clock_tree,7_detail_place.odb,$(PLACE_VARS) $(CTS_VARS),,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,clock_tree,8_clock_tree,7_detail_place.odb,$(PLACE_VARS) $(CTS_VARS),,$(CORNER_INPUTS) $(wildcard flow/$(LEVEL)/lane_buffers.tcl)))
 $(eval $(call layout_stage,tree_repair,9_tree_repair,8_clock_tree.odb,$(CTS_VARS) $(REPAIR_VARS),,$(CORNER_INPUTS)))
 $(eval $(call layout_stage,global_route,10_global_route,9_tree_repair.odb,$(ROUTE_VARS) $(REPAIR_VARS),,$(CORNER_INPUTS)))
 # Hold in the sign-off modes
@@ -172,23 +172,42 @@ $(B)/11_mode_repair.odb: $(B)/11_mode_repair.hash
 
 $(eval $(call layout_stage,detail_route,12_detail_route,11_mode_repair.odb,$(ROUTE_VARS),,$(CORNER_INPUTS)))
 $(eval $(call layout_stage,route_repair,13_route_repair,12_detail_route.odb,$(ROUTE_VARS) $(REPAIR_VARS),,$(CORNER_INPUTS)))
-$(eval $(call layout_stage,antenna,14_antenna,13_route_repair.odb,$(ROUTE_VARS),,$(CORNER_INPUTS)))
-$(eval $(call layout_stage,fill,15_fill,14_antenna.odb,$(FILL_VARS),,$(CORNER_INPUTS)))
+
+# ECO on the routed layout: at the top first the clock legs of shift, then a
+# timing repair on extracted wires in each sign-off mode, one session a mode
+# as in the repair on the global routes.
+CLOCK_ECO_SCRIPT := $(wildcard flow/$(LEVEL)/clock_eco.tcl)
+$(B)/14_eco.hash: $(B)/13_route_repair.odb FORCE
+	@flow/stamp.sh $@ '$(call values,$(REPAIR_VARS) $(ROUTE_VARS) MODE_RUNS CTS_DELAY_BUFFER TREE_SKEW_TARGET)' $(B)/13_route_repair.odb \
+	  $(COMMON_INPUTS) $(CORNER_INPUTS) flow/scripts/eco.tcl $(CLOCK_ECO_SCRIPT)
+
+$(B)/14_eco.odb: $(B)/14_eco.hash
+	@echo "eco of $(LEVEL)"
+	@cp $(B)/13_route_repair.odb $@
+	@$(if $(CLOCK_ECO_SCRIPT),$(call run_pnr,$(CLOCK_ECO_SCRIPT),$(LOG_DIR)/14_clock_eco.log) || exit 1; cat $(REPORT_DIR)/clock_eco.rpt)
+	@for run in $(MODE_RUNS); do \
+	  mode=$${run%%:*}; \
+	  TIMING_MODE=$$mode TIMING_SDC=$${run#*:} \
+	    $(call run_pnr,flow/scripts/eco.tcl,$(LOG_DIR)/14_eco_$$mode.log) || exit 1; \
+	done
+
+$(eval $(call layout_stage,antenna,15_antenna,14_eco.odb,$(ROUTE_VARS),,$(CORNER_INPUTS)))
+$(eval $(call layout_stage,fill,16_fill,15_antenna.odb,$(FILL_VARS),,$(CORNER_INPUTS)))
 
 # Final database, the DEF that sign-off reads, the routed netlist and the
 # timing of every mode and corner on extracted wires.
 FINAL_DIR := $(B)/final
-$(FINAL_DIR)/$(DESIGN_NAME).def: $(B)/15_fill.odb flow/scripts/final.tcl $(CONSTRAINT_FILES) $(CORNER_INPUTS)
+$(FINAL_DIR)/$(DESIGN_NAME).def: $(B)/16_fill.odb flow/scripts/final.tcl $(CONSTRAINT_FILES) $(CORNER_INPUTS)
 	@echo "final of $(LEVEL)"
 	@mkdir -p $(FINAL_DIR)
-	@$(call run_pnr,flow/scripts/final.tcl,$(LOG_DIR)/16_final.log)
+	@$(call run_pnr,flow/scripts/final.tcl,$(LOG_DIR)/17_final.log)
 
 $(REPORT_DIR)/final_timing.rpt: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/final_timing.tcl
 	@echo "final timing of $(LEVEL)"
 	@for run in $(TIMING_RUNS); do \
 	  mode=$${run%%:*}; \
 	  TIMING_MODE=$$mode TIMING_SDC=$${run#*:} \
-	    $(call run_pnr,flow/scripts/final_timing.tcl,$(LOG_DIR)/16_final_timing_$$mode.log) || exit 1; \
+	    $(call run_pnr,flow/scripts/final_timing.tcl,$(LOG_DIR)/17_final_timing_$$mode.log) || exit 1; \
 	done
 	@cd $(REPORT_DIR) && for run in $(TIMING_RUNS); do \
 	  mode=$${run%%:*}; echo "mode $$mode"; cat final_timing_$$mode.rpt final_clocks_$$mode.rpt; \
@@ -207,8 +226,8 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/merge_gds.py $(BLOCK_GDS_FILES)
 	@echo "gds of $(LEVEL)"
-	@$(PYTHON_EXE) flow/scripts/merge_gds.py $< $@ > $(LOG_DIR)/17_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/17_gds.log; exit 1; }
-	@tail -n 3 $(LOG_DIR)/17_gds.log
+	@$(PYTHON_EXE) flow/scripts/merge_gds.py $< $@ > $(LOG_DIR)/18_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/18_gds.log; exit 1; }
+	@tail -n 3 $(LOG_DIR)/18_gds.log
 
 # Views of the routed level for the one above: an abstract, the GDS, and one
 # timing view per corner, each written in a session with only that corner
@@ -217,11 +236,11 @@ VIEW_DIR := $(B)/views
 VIEW_CORNERS := slow typical fast
 $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/views.tcl $(CONSTRAINT_FILES) $(VIEWS_SDC) $(CORNER_INPUTS)
 	@mkdir -p $(VIEW_DIR)
-	@VIEW_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) $(call run_pnr,flow/scripts/views.tcl,$(LOG_DIR)/18_views_$*.log)
+	@VIEW_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) $(call run_pnr,flow/scripts/views.tcl,$(LOG_DIR)/19_views_$*.log)
 
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/abstract_lef.tcl
 	@mkdir -p $(VIEW_DIR)
-	@$(call run_pnr,flow/scripts/abstract_lef.tcl,$(LOG_DIR)/18_views_lef.log)
+	@$(call run_pnr,flow/scripts/abstract_lef.tcl,$(LOG_DIR)/19_views_lef.log)
 
 $(VIEW_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 	@cp $< $@
@@ -229,7 +248,7 @@ $(VIEW_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 .PHONY: cts route final gds views routed-picture
 routed-picture: $(REPORT_DIR)/layout_routed.png
 cts: $(B)/9_tree_repair.odb
-route: $(B)/14_antenna.odb
+route: $(B)/15_antenna.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def $(REPORT_DIR)/final_timing.rpt $(B)/synth/$(DESIGN_NAME).v
 gds: final $(FINAL_DIR)/$(DESIGN_NAME).gds
 views: final $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).gds \

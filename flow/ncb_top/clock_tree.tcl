@@ -14,26 +14,9 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 set block [ord::get_db_block]
 
-# Lane ports stay plain wires
-# Each lane port faces its partition pin across the 3 um edge space, and the
-# partition buffers the pin itself. The 2,060 port buffers would not fit in
-# the edge space, and those pushed out west crossed the partitions.
-set lane_buffers {}
-foreach bterm [$block getBTerms] {
-  if {![string match p*_lane_* [$bterm getName]] || [string match p*_lane_clk_* [$bterm getName]]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $::env(PORT_BUFFER)} {
-      lappend lane_buffers [$inst getName]
-    }
-  }
-}
-puts "lane port buffers taken out: [llength $lane_buffers]"
-if {[llength $lane_buffers] > 0} {
-  remove_buffers {*}$lane_buffers
-}
+# Lane port buffers in the edge space
+source $::env(FLOW_DIR)/ncb_top/lane_buffers.tcl
+
 keep_port_buffers
 
 # Clock roots
@@ -367,12 +350,17 @@ proc build_trunk {pin_name source_net label root_mux} {
 
 set noc_net [[[$block findInst u_noc_clock_mux.u_mux] findITerm Y] getNet]
 set ring_net [[[$block findInst u_ring_clock_mux.u_mux] findITerm Y] getNet]
-set scan_net [[$block findBTerm scan_clk] getNet]
 set noc_tree [net_inputs $noc_net]
 set ring_tree [net_inputs $ring_net]
 set noc_trunk [build_trunk noc_clk $noc_net noc_trunk u_noc_clock_mux.u_mux]
 set ring_trunk [build_trunk ring_clk $ring_net ring_trunk u_ring_clock_mux.u_mux]
-set scan_trunk [build_trunk scan_clk $scan_net scan_trunk u_noc_clock_mux.u_mux]
+# The scan trunk starts from the net of the noc_clk test mux's scan leg, so
+# that in shift all three pins of a partition share the way from the
+# scan_clk port to the muxes. Paths between the partition's trees then count
+# the 5% OCV only over the trunks behind that point; from the port itself,
+# flat timing read some 35 ps more of it.
+set scan_leg_net [[[$block findInst u_noc_clock_mux.u_mux] findITerm B1] getNet]
+set scan_trunk [build_trunk scan_clk $scan_leg_net scan_trunk u_noc_clock_mux.u_mux]
 set noc_scan_leg [list u_noc_clock_mux.u_mux/B1]
 set ring_scan_leg [list u_ring_clock_mux.u_mux/B1]
 detailed_placement

@@ -37,11 +37,14 @@ LEVEL_FLOORPLAN_VARS := EDGE_SPACE PARTITION_CHANNEL PORT_STRIP MACRO_HALO BANK_
 
 # power grid
 # M7 straps: width, pitch and offset from the core edge. The pitch is four of
-# the fabric's 3.072 um M7 periods.
+# the fabric's 3.072 um M7 periods. The offset places the first strap's centre
+# so that each pair sits in the middle of the 2.048 um gap between blocked
+# stripes. At 0.3 um every VSS strap but the first fell 0.028 um from a
+# blocked stripe, under the M7 spacing, and was left out.
 export POWER_PIN_LAYER := M7
 export STRAP_M5 := 0.12 5.4 0.3
 export STRAP_M6 := 0.288 5.4 0.513
-export STRAP_M7 := 0.544 12.288 0.3
+export STRAP_M7 := 0.544 12.288 0.6
 LEVEL_PDN_VARS := STRAP_M7
 
 # routing layers
@@ -79,6 +82,9 @@ export PORT_BUFFER := BUFx2_ASAP7_75t_R
 export SRAM_CLOCK_PINS := clk rclk wclk
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 export CTS_TRUNK_TOLERANCE := 15
+# Skew over the top's own noc_clk registers and SRAM clock pins that the
+# clock ECO on the routed layout aims for, 10 ps inside the limit of 80
+export TREE_SKEW_TARGET := 70
 export CTS_ROOT_DELAY :=
 export CLOCK_DATA_PINS :=
 

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
-load_built_checkpoint 13_route_repair {slow fast}
+load_built_checkpoint 14_eco {slow fast}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
@@ -18,4 +18,4 @@ if {$violations > 0} {
   error "$violations antenna violations left, see $report_dir/antenna.rpt"
 }
 
-save_checkpoint 14_antenna
+save_checkpoint 15_antenna

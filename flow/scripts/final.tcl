@@ -3,13 +3,13 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 set corners {slow typical fast}
-load_built_checkpoint 15_fill $corners
+load_built_checkpoint 16_fill $corners
 
 set design $::env(DESIGN_NAME)
 set final_dir $result_dir/final
 
 # Written ahead of extraction, which drops the router's patches.
-save_checkpoint 16_final
+save_checkpoint 17_final
 write_def $final_dir/$design.def
 write_verilog $final_dir/$design.v
 

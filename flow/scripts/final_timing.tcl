@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 set corners {slow typical fast}
 read_corner_views $corners
-read_db $result_dir/16_final.odb
+read_db $result_dir/17_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $result_dir/final/$::env(DESIGN_NAME).spef
 read_built_constraints $::env(TIMING_SDC)

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 set corner $::env(VIEW_CORNER)
 read_corner_views [list $corner]
-read_db $result_dir/16_final.odb
+read_db $result_dir/17_final.odb
 read_spef $result_dir/final/$::env(DESIGN_NAME).spef
 read_built_constraints $::env(VIEWS_SDC)
 
