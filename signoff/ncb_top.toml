@@ -1,6 +1,9 @@
 # Sign-off of the top level, with the four partitions as hardened blocks
 include = "signoff/ncb_top.limits.toml"
 design = "design.json"
+# The timing audit of full mode at SS took over the standard 60 minutes at
+# 121,000 cells on a shared machine, so every tool gets three times its time.
+patience = 3
 
 [files]
 synth = "build/ncb_top/synth/ncb_top.v"
