@@ -153,8 +153,10 @@ sign-off has run.
        east-west bus over the banks runs on M6 alone (about 630 nets over the
        register file column).
      - minor
-     - M6 is the crossing layer, and the top keeps its M6 straps off the
-       macros.
+     - M6 is the crossing layer. The top first kept its M6 straps off the
+       macros, which left the register file columns without a way from M7 to
+       their M5 straps (231% drop), so the M6 straps now cross the macros at
+       a 5.4 um pitch, about 2% of the tracks.
      - congestion map of the top's global route
    * - 15
      - The partition's one noc_clk chain holds about 2,200 flops and each of

@@ -111,12 +111,14 @@ Transceiver pin order
 Lane ``k`` of a port carries bits ``[64k+63:64k]`` of ``pN_lane_rx_data``
 and ``pN_lane_tx_data``. Each lane pin of the top sits on the M6 track of
 the partition pin that it feeds, 3 um away, so the order along the east edge
-is the partition's own pin order. That order follows the placement of the
-lane registers inside the partition, so the lanes' bits interleave rather
-than run in lane groups; every port has the same order, shifted by the
-partition pitch of 151.296 um. ``pN_lane_clk_a``, ``pN_lane_clk_b`` and
-``pN_lane_rst_n`` sit together near the middle of the range, 60 um above
-its south end. ``make handoff`` writes the whole order, with each pin's
+is the partition's own pin order, which is placed lane by lane. From north
+to south, each port has lane 0, lane 1, the lane clocks and reset, lane 2 and
+lane 3. Within a lane the RX and TX bits alternate, bit 0 first at the north
+end (``lane_rx_data[64k]``, ``lane_tx_data[64k]``, ``lane_rx_data[64k+1]``
+and so on). Every port has the same order, shifted by the partition pitch of
+151.296 um, so lane 4N+k of the quad column meets port N's lane k in order.
+``pN_lane_clk_a``, ``pN_lane_clk_b`` and ``pN_lane_rst_n`` sit together in
+the middle of the port's range. ``make handoff`` writes the whole order, with each pin's
 layer and position, as ``ncb_top_pins.csv`` (generated from the routed DEF
 by ``flow/scripts/pin_order.py``), and the transceiver's bumps follow that
 file.

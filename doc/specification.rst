@@ -770,9 +770,12 @@ and lane clocks on its east edge, the ring in on its north and out on its
 south edge, and its NoC-side pins on its west edge. Partition pins are on M6.
 Each lane port of the top sits on the M6 track of the partition pin that it
 feeds, so that its net crosses the 3 um edge space as a straight wire. The
-partition buffers its lane pins itself, and the top puts no buffer on them,
-since 2,052 buffers would not fit in the edge space. The ring, test and scan
-ports on the north and south edges stay west of the partitions.
+edge space has rows of its own, 32 sites from two sites east of the
+partition to the core edge, with a tap cell at each end. Each lane port gets
+one buffer there, in the row of the partition pin that it feeds, so no lane
+net crosses a partition. The floorplan keeps placement out of the strip until
+the buffers are placed with the clock tree. The ring, test and scan ports on
+the north and south edges stay west of the partitions.
 
 West of each partition lies its port's band of the top, about 67 um wide and
 in front of the partition. The NoC ports of port N leave the west edge in
@@ -911,7 +914,11 @@ Routing layers
 
 The partitions route M1 to M6 and the top M1 to M7. The SRAMs block M1 to M4,
 and M5 and M7 run north-south, so all east-west buses that cross a macro run
-on M6 alone. The top keeps its M6 straps off the macros for this reason.
+on M6 alone. The plan kept the top's M6 straps off the macros for this
+reason, but the register file columns then had no M6 to join their M5 straps
+to the M7 supply, and the drop reached 231% (see Power grid). The core's M6
+straps now cross the SRAMs at the partition's pitch of 5.4 um, which takes 2
+of every 84 M6 tracks, about 50 of the 2,190 over a register file column.
 
 .. list-table:: East-west nets over the register file column of one band
    :header-rows: 1
@@ -946,8 +953,14 @@ Power grid
 ----------
 
 The partition grid has M1 and M2 rails with M5 and M6 straps, and its supply
-pins are on M6. The top adds M7 straps over the whole die, outside the kept
-M7 tracks, and an M5 grid over the SRAMs that lands on their M4 pins. The
+pins are on M6. The top has the same M1 and M2 rails and M5 and M6 straps,
+which run across the SRAMs and their halos too, and M7 straps over the whole
+die. The M5 straps land on the SRAMs' M4 supply pins, and the M6 straps join
+them to M7 above every SRAM. Each M7 pair sits in the middle of the 2.048 um
+gap between two of the fabric's kept stripes (offset 0.6 um, pitch 12.288 um).
+At an offset of 0.3 um every VSS strap but the first fell 0.028 um from a kept
+stripe, under the M7 spacing, and the grid generator left it out without a
+warning, so the grid stage now fails unless the M7 straps come in pairs. The
 supply is fed on M7, where the fabric's grid lands on the top's straps.
 
 The static IR drop limit of 3% per rail is split into 1.0% inside the
@@ -997,6 +1010,21 @@ whole 610 um west edge and must stay within 50 ps. The SRAM clock pins are
 connected to the leaf net of the nearest flop after the tree has been built,
 rather than on a separate macro tree, which clocked them 150 ps ahead of the
 flops that they talk to.
+
+In shift, scan_clk reaches each partition three ways: through the noc_clk
+test mux and trunk, through the ring_clk test mux and trunk, and through the
+scan trunk to the ``scan_clk`` pin, which feeds the lane tree. The partition
+is signed off with all three pins on one edge, so the top must deliver them
+together. The scan trunk starts from the net of the noc_clk test mux's scan
+leg, so the three ways share the path from the ``scan_clk`` port to the
+muxes and a path between two of a partition's trees counts the 5% OCV only
+behind that point. The clock tree stage balances the legs on placement
+estimates, which missed the routed arrivals by up to 130 ps, so the ECO stage
+on the routed layout measures the pins on extracted wires and moves delay
+cells on the shift-only legs (the test muxes' scan inputs and the scan
+trunk's branches) until they meet. The same stage adds a delay cell ahead of
+each noc_clk leaf that starts more than 70 ps before the top's latest
+register or SRAM clock pin.
 
 Each lane_clk tree starts at its partition's east edge. The lane clock pins
 go through the test muxes into the switch, and the tree is built from the
