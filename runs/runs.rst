@@ -103,6 +103,27 @@ row.
      - 0
      - 12,808
 
+   * - `closure_round1`_
+     - ncb_port
+     - 7530319
+     - sign-off (27 checks pass)
+     - +11.3 (SS, full and half)
+     - 0
+     - +2.4 (FF)
+     - 23 gcell edges over adjusted capacity at global route, all with free tracks
+     - 0
+     - 5,520
+   * - `closure_round1`_
+     - ncb_top
+     - 7530319
+     - sign-off
+     - +16.5 (noc_clk, flow, extracted)
+     - 0
+     - -182.8 (lane inputs, views); flat shift -58.7
+     - repaired global route with free tracks on every edge
+     - 0
+     - 12,866
+
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
 .. _top_placement: top_placement.rst
@@ -110,3 +131,4 @@ row.
 .. _ncb_port_signoff_freeze: ncb_port_signoff_freeze.rst
 .. _top_route: top_route.rst
 .. _top_signoff: top_signoff.rst
+.. _closure_round1: closure_round1.rst
