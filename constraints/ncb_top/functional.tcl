@@ -108,8 +108,11 @@ foreach {chain clock period} $chain_clocks {
 # scan_out low and the equivalence check compares every other output with the
 # scan enable held at 0. The partition chains cross the whole 610 um die from
 # the north edge to the south edge, which only the shift mode's 10 ns period
-# covers, so these paths are timed in shift mode alone.
-set_false_path -from [get_ports scan_in*]
+# covers, so these paths are timed in shift mode alone. Each scan input is
+# released only toward its own chain's clock.
+foreach {chain clock period} $chain_clocks {
+  set_false_path -from [get_ports "scan_in\[$chain\]"] -to [get_clocks $clock]
+}
 set_false_path -to [get_ports scan_out*]
 
 source $here/exceptions.tcl
@@ -123,6 +126,22 @@ if {!$flat} {
   foreach port $ports {
     bound_crossing $lane_period -from [get_clocks p${port}_lane_clk_a] -to [get_clocks p${port}_lane_clk_b]
     bound_crossing $lane_period -from [get_clocks p${port}_lane_clk_b] -to [get_clocks p${port}_lane_clk_a]
+  }
+}
+
+# Lane chain inputs against the idle lane clock
+# A lane chain's scan input also meets the partition's arcs against the idle
+# lane clock. Like every crossing this keeps a bound, here the scan_clk
+# period at which the chains shift, since the input crosses the whole die and
+# is used only in shift.
+if {!$flat} {
+  foreach port $ports {
+    set first [expr {12 + 8 * $port}]
+    set lane_inputs {}
+    for {set chain $first} {$chain < $first + 5} {incr chain} {
+      lappend lane_inputs "scan_in\[$chain\]"
+    }
+    bound_crossing 10000 -from [get_ports $lane_inputs] -to [get_clocks p${port}_lane_clk_$idle]
   }
 }
 
