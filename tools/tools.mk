@@ -27,3 +27,9 @@ run_equiv = EQUIV_TOOL=$(EQUIV_TOOL) SYNTH_TOOL=$(SYNTH_TOOL) tools/equiv.sh
 
 # SRAM wrapper test in the simulator
 run_sram_test = $(SIM) -F tests/sram/sram_wrapper_tb.f --top sram_wrapper_tb $(SIM_FLAGS)
+
+# Timer messages that the hand-off read-back accepts on reading a level's
+# constraints. STA-3793: case analysis on test_mode, scan_en and scan_clk
+# stops at a partition's pins, because its timing view is written with every
+# clock live and holds no gate that a constant could switch.
+READBACK_SDC_WAIVERS := STA-3793
