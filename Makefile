@@ -108,6 +108,7 @@ include flow/checks/checks.mk
 include flow/checks/flat.mk
 include tb/netlist/netlist.mk
 include tb/netlist/rate_switch.mk
+include flow/checks/handoff.mk
 
 SIGNOFF_DIR := build/signoff
 SIGNOFF_PARTS := signoff-port signoff-top own-checks flat-timing scan-shift-port scan-shift-top \
@@ -143,6 +144,7 @@ handoff: views-port views-top
 	  python3 flow/scripts/pin_order.py build/$$level/final/$$level.def $(HANDOFF_DIR)/$$level/$${level}_pins.csv || exit 1; \
 	done
 	@echo "hand-off views in $(HANDOFF_DIR)"
+	@$(MAKE) --no-print-directory handoff-check
 
 clean-port:
 	rm -rf build/ncb_port
