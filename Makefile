@@ -112,7 +112,7 @@ include flow/checks/handoff.mk
 
 SIGNOFF_DIR := build/signoff
 SIGNOFF_PARTS := signoff-port signoff-top own-checks flat-timing scan-shift-port scan-shift-top \
-                 reset-known rate-switch-port rate-switch-top latency-netlist model
+                 reset-known rate-switch-port rate-switch-port-sdf rate-switch-top latency-netlist model
 
 .PHONY: signoff signoff-port signoff-top handoff views-top
 signoff:

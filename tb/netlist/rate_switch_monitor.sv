@@ -61,4 +61,24 @@ module rate_switch_monitor (
     return (min_high < min_low) ? min_high : min_low;
   endfunction
 
+  // Largest departure of any phase from the half period
+  function automatic realtime departure(realtime half_period);
+    realtime worst;
+    worst = half_period - shortest();
+    if (max_high - half_period > worst)
+      worst = max_high - half_period;
+    if (max_low - half_period > worst)
+      worst = max_low - half_period;
+    return worst;
+  endfunction
+
+  function automatic bit steady_at(realtime half_period, realtime tolerance);
+    return unknown == 0 && phases >= 16 && departure(half_period) <= tolerance;
+  endfunction
+
+  function automatic string summary();
+    return $sformatf("%0d phases, high %0.3f to %0.3f, low %0.3f to %0.3f ns, %0d unknown", phases, min_high,
+                     max_high, min_low, max_low, unknown);
+  endfunction
+
 endmodule

@@ -56,6 +56,8 @@ module rate_switch_tb;
     setting_t setting;
     realtime min_high;
     realtime min_low;
+    realtime register_high;
+    realtime register_low;
     int      unknown;
     realtime switch_ns;
     int      halt_class;
@@ -64,6 +66,17 @@ module rate_switch_tb;
   } result_t;
 
   real phase_limit_ns = 1.0;
+  // With routed delays the clock path makes the high and low phases differ
+  // by a few ps in steady running. The phase limit and the steady check at
+  // each probe allow the distortion measured there before the first switch,
+  // up to this bound.
+  real distortion_limit_ns = 0.05;
+  realtime distortion [PORTS];
+  realtime register_distortion [PORTS];
+  string delays = "zero delay";
+  // The enable flops answer some 0.25 ns after the source edge at the slow
+  // corner, so runs with delays sample them later.
+  real halt_sample_ns = 0.1;
   // Stops from the CONTROL write's data word on ring_in until after the new
   // branch is enabled at port 3 of the top, four ring nodes further on. The
   // step shares no period with the sources, so the stops fall at many phases.
@@ -109,6 +122,7 @@ module rate_switch_tb;
   wire  lane_clk_a [PORTS];
   wire  lane_clk_b [PORTS];
   wire  lane_clk [PORTS];
+  wire  lane_register_clk [PORTS];
   wire  enable_a [PORTS];
   wire  enable_b [PORTS];
   wire  gated_a [PORTS];
@@ -126,7 +140,10 @@ module rate_switch_tb;
 
   // Design under test
   // The probes name the kit cells that the RTL places by name, which keep
-  // their instance names through synthesis and layout.
+  // their instance names through synthesis and layout. The lane register
+  // probe is the clock pin of the switch_busy flop, a leaf of the lane_clk
+  // tree, under the name that synthesis gives it. The RTL has no tree, so
+  // its view takes lane_clk there.
 
 `ifdef RATE_SWITCH_TOP
   wire [43:0] scan_out;
@@ -213,6 +230,10 @@ module rate_switch_tb;
   assign lane_clk[1] = dut.u_port1.u_clock_switch.u_merge.Y;
   assign lane_clk[2] = dut.u_port2.u_clock_switch.u_merge.Y;
   assign lane_clk[3] = dut.u_port3.u_clock_switch.u_merge.Y;
+  assign lane_register_clk[0] = dut.u_port0.u_clock_switch.lane_clk;
+  assign lane_register_clk[1] = dut.u_port1.u_clock_switch.lane_clk;
+  assign lane_register_clk[2] = dut.u_port2.u_clock_switch.lane_clk;
+  assign lane_register_clk[3] = dut.u_port3.u_clock_switch.lane_clk;
   assign enable_a[0] = dut.u_port0.u_clock_switch.u_gate_a.u_icg.ENA;
   assign enable_a[1] = dut.u_port1.u_clock_switch.u_gate_a.u_icg.ENA;
   assign enable_a[2] = dut.u_port2.u_clock_switch.u_gate_a.u_icg.ENA;
@@ -234,6 +255,10 @@ module rate_switch_tb;
   assign lane_clk[1] = dut.u_port1.\u_clock_switch.u_merge .Y;
   assign lane_clk[2] = dut.u_port2.\u_clock_switch.u_merge .Y;
   assign lane_clk[3] = dut.u_port3.\u_clock_switch.u_merge .Y;
+  assign lane_register_clk[0] = dut.u_port0.\u_clock_switch.switch_busy$_DFF_P_ .CLK;
+  assign lane_register_clk[1] = dut.u_port1.\u_clock_switch.switch_busy$_DFF_P_ .CLK;
+  assign lane_register_clk[2] = dut.u_port2.\u_clock_switch.switch_busy$_DFF_P_ .CLK;
+  assign lane_register_clk[3] = dut.u_port3.\u_clock_switch.switch_busy$_DFF_P_ .CLK;
   assign enable_a[0] = dut.u_port0.\u_clock_switch.u_gate_a.u_icg .ENA;
   assign enable_a[1] = dut.u_port1.\u_clock_switch.u_gate_a.u_icg .ENA;
   assign enable_a[2] = dut.u_port2.\u_clock_switch.u_gate_a.u_icg .ENA;
@@ -306,12 +331,14 @@ module rate_switch_tb;
 
 `ifdef RATE_SWITCH_RTL
   assign lane_clk[0] = dut.u_clock_switch.u_merge.Y;
+  assign lane_register_clk[0] = dut.u_clock_switch.lane_clk;
   assign enable_a[0] = dut.u_clock_switch.u_gate_a.u_icg.ENA;
   assign enable_b[0] = dut.u_clock_switch.u_gate_b.u_icg.ENA;
   assign gated_a[0] = dut.u_clock_switch.u_gate_a.u_icg.GCLK;
   assign gated_b[0] = dut.u_clock_switch.u_gate_b.u_icg.GCLK;
 `else
   assign lane_clk[0] = dut.\u_clock_switch.u_merge .Y;
+  assign lane_register_clk[0] = dut.\u_clock_switch.switch_busy$_DFF_P_ .CLK;
   assign enable_a[0] = dut.\u_clock_switch.u_gate_a.u_icg .ENA;
   assign enable_b[0] = dut.\u_clock_switch.u_gate_b.u_icg .ENA;
   assign gated_a[0] = dut.\u_clock_switch.u_gate_a.u_icg .GCLK;
@@ -404,6 +431,8 @@ module rate_switch_tb;
 
     rate_switch_monitor u_window (.clk (lane_clk[p]));
     rate_switch_monitor u_steady (.clk (lane_clk[p]));
+    rate_switch_monitor u_register_window (.clk (lane_register_clk[p]));
+    rate_switch_monitor u_register_steady (.clk (lane_register_clk[p]));
 
     logic halt_enable_a;
     logic halt_enable_b;
@@ -413,7 +442,7 @@ module rate_switch_tb;
     // Sampled just after the halting edge, so that an enable flop clocked by
     // that edge shows its new value
     always @(posedge u_source_a.halted) begin
-      #0.1;
+      #(halt_sample_ns);
       halt_enable_a = enable_a[p];
       halt_enable_b = enable_b[p];
       halt_gated_a = gated_a[p];
@@ -421,12 +450,35 @@ module rate_switch_tb;
     end
 
     always @(posedge u_source_b.halted) begin
-      #0.1;
+      #(halt_sample_ns);
       halt_enable_a = enable_a[p];
       halt_enable_b = enable_b[p];
       halt_gated_a = gated_a[p];
       halt_gated_b = gated_b[p];
     end
+
+    // Steady full rate before the first switch
+    task automatic measure_distortion();
+      u_steady.start();
+      u_register_steady.start();
+      #(STEADY_NS);
+      u_steady.stop();
+      u_register_steady.stop();
+      distortion[p] = u_steady.departure(HALF_PERIOD_A_NS);
+      register_distortion[p] = u_register_steady.departure(HALF_PERIOD_A_NS);
+      if (distortion[p] < 0.0)
+        distortion[p] = 0.0;
+      if (register_distortion[p] < 0.0)
+        register_distortion[p] = 0.0;
+      $display("p%0d steady full rate: switch output %s; register %s", p, u_steady.summary(),
+               u_register_steady.summary());
+      if (!u_steady.steady_at(HALF_PERIOD_A_NS, distortion_limit_ns)
+          || !u_register_steady.steady_at(HALF_PERIOD_A_NS, distortion_limit_ns)) begin
+        errors++;
+        $display("ERROR p%0d: lane_clk at full rate departs from %0.3f ns by more than %0.3f ns before the switches",
+                 p, HALF_PERIOD_A_NS, distortion_limit_ns);
+      end
+    endtask
 
     task automatic stop_old(input bit half, input logic rest);
       if (half) begin
@@ -477,6 +529,7 @@ module rate_switch_tb;
       result.switch_ns = -1.0;
       why = "";
       u_window.start();
+      u_register_window.start();
 
       resume_sources(ready);
       if (!ready)
@@ -560,38 +613,48 @@ module rate_switch_tb;
       // Steady new rate
       expected = half ? HALF_PERIOD_B_NS : HALF_PERIOD_A_NS;
       u_steady.start();
+      u_register_steady.start();
       #(STEADY_NS);
       u_steady.stop();
-      if (u_steady.unknown > 0 || u_steady.phases < 16
-          || u_steady.min_high < expected - 0.001 || u_steady.max_high > expected + 0.001
-          || u_steady.min_low < expected - 0.001 || u_steady.max_low > expected + 0.001)
-        why = $sformatf("%s lane_clk not steady at the new rate (%0d phases, high %0.3f to %0.3f, low %0.3f to %0.3f ns, %0d unknown);",
-                        why, u_steady.phases, u_steady.min_high, u_steady.max_high, u_steady.min_low,
-                        u_steady.max_low, u_steady.unknown);
+      u_register_steady.stop();
+      if (!u_steady.steady_at(expected, distortion[p] + 0.001))
+        why = $sformatf("%s lane_clk not steady at the new rate (%s);", why, u_steady.summary());
+      if (!u_register_steady.steady_at(expected, register_distortion[p] + 0.001))
+        why = $sformatf("%s lane register clock not steady at the new rate (%s);", why,
+                        u_register_steady.summary());
 
       read_status(p, status);
       if (status[2:0] !== (half ? 3'b101 : 3'b010))
         why = $sformatf("%s STATUS %04h at the end;", why, status);
 
       u_window.stop();
+      u_register_window.stop();
       result.min_high = u_window.min_high;
       result.min_low = u_window.min_low;
-      result.unknown = u_window.unknown;
+      result.register_high = u_register_window.min_high;
+      result.register_low = u_register_window.min_low;
+      result.unknown = u_window.unknown + u_register_window.unknown;
       if (u_window.unknown > 0)
         why = $sformatf("%s %0d unknown values on lane_clk;", why, u_window.unknown);
-      if (u_window.shortest() < phase_limit_ns - 0.0005)
+      if (u_register_window.unknown > 0)
+        why = $sformatf("%s %0d unknown values at the lane register;", why, u_register_window.unknown);
+      if (u_window.shortest() < phase_limit_ns - distortion[p] - 0.0005)
         why = $sformatf("%s phase of %0.3f ns under %0.3f ns (high %0.3f, low %0.3f);", why,
-                        u_window.shortest(), phase_limit_ns, u_window.min_high, u_window.min_low);
+                        u_window.shortest(), phase_limit_ns - distortion[p], u_window.min_high, u_window.min_low);
+      if (u_register_window.shortest() < phase_limit_ns - register_distortion[p] - 0.0005)
+        why = $sformatf("%s phase of %0.3f ns under %0.3f ns at the lane register (high %0.3f, low %0.3f);", why,
+                        u_register_window.shortest(), phase_limit_ns - register_distortion[p],
+                        u_register_window.min_high, u_register_window.min_low);
 
       result.pass = why == "";
       result.why = why;
       if (!result.pass)
         errors++;
       results.push_back(result);
-      $display("%0.1f ns p%0d %s %s rest %b offset %0.2f: high >= %0.3f, low >= %0.3f ns, STATUS after %0.1f ns, halt %0d: %s%s",
+      $display("%0.1f ns p%0d %s %s rest %b offset %0.2f: high >= %0.3f, low >= %0.3f ns, register %0.3f, %0.3f ns, STATUS after %0.1f ns, halt %0d: %s%s",
                $realtime, p, half ? "full->half" : "half->full", MODE_NAMES[setting.mode], setting.rest,
-               setting.offset, result.min_high, result.min_low, result.switch_ns, result.halt_class,
-               result.pass ? "pass" : "FAIL", why);
+               setting.offset, result.min_high, result.min_low, result.register_high, result.register_low,
+               result.switch_ns, result.halt_class, result.pass ? "pass" : "FAIL", why);
     endtask
 
     initial begin
@@ -602,6 +665,7 @@ module rate_switch_tb;
       write_sent[p] = 1'b0;
       port_done[p] = 1'b0;
       wait (bench_ready);
+      measure_distortion();
       foreach (settings[i]) begin
         switch_rate(1'b1, settings[i]);
         switch_rate(1'b0, settings[i]);
@@ -633,13 +697,20 @@ module rate_switch_tb;
     int      good;
     realtime high;
     realtime low;
+    realtime register_high;
+    realtime register_low;
     realtime slowest;
+    realtime shortest;
+    realtime register_shortest;
     int      classes [HALT_CLASSES];
     passed = 0;
     failed = 0;
     $display("");
-    $display("Rate switches on the %s %s, zero delay, phase limit %0.3f ns", LEVEL, VIEW, phase_limit_ns);
-    $display("port  direction   old source      rest  switches  pass  min high  min low  STATUS after");
+    $display("Rate switches on the %s %s, %s, phase limit %0.3f ns", LEVEL, VIEW, delays, phase_limit_ns);
+    for (int port = 0; port < PORTS; port++)
+      $display("p%0d duty distortion at full rate before the switches: %0.3f ns at the switch output, %0.3f ns at the lane register",
+               port, distortion[port], register_distortion[port]);
+    $display("port  direction   old source      rest  switches  pass  min high  min low  reg high  reg low  STATUS after");
     for (int port = 0; port < PORTS; port++)
       for (int direction = 1; direction >= 0; direction--)
         for (int mode = 0; mode < MODES; mode++)
@@ -648,6 +719,8 @@ module rate_switch_tb;
             good = 0;
             high = 1.0e9;
             low = 1.0e9;
+            register_high = 1.0e9;
+            register_low = 1.0e9;
             slowest = 0.0;
             foreach (results[i])
               if (results[i].port == port && results[i].half == direction && results[i].setting.mode == mode
@@ -658,13 +731,18 @@ module rate_switch_tb;
                   high = results[i].min_high;
                 if (results[i].min_low < low)
                   low = results[i].min_low;
+                if (results[i].register_high < register_high)
+                  register_high = results[i].register_high;
+                if (results[i].register_low < register_low)
+                  register_low = results[i].register_low;
                 if (results[i].switch_ns > slowest || results[i].switch_ns < 0.0)
                   slowest = results[i].switch_ns < 0.0 || slowest < 0.0 ? -1.0 : results[i].switch_ns;
               end
             if (count > 0)
-              $display("p%0d    %s  %s  %s     %5d  %4d  %8.3f  %7.3f  %9.1f ns", port,
+              $display("p%0d    %s  %s  %s     %5d  %4d  %8.3f  %7.3f  %8.3f  %7.3f  %9.1f ns", port,
                        direction ? "full->half" : "half->full", pad(MODE_NAMES[mode], 14),
-                       mode == MODE_RUNNING ? "-" : $sformatf("%0d", rest), count, good, high, low, slowest);
+                       mode == MODE_RUNNING ? "-" : $sformatf("%0d", rest), count, good, high, low,
+                       register_high, register_low, slowest);
           end
 
     // The stops during the switch must land both before and after the old
@@ -695,20 +773,34 @@ module rate_switch_tb;
             end
           end
 
-    foreach (results[i])
+    shortest = 1.0e9;
+    register_shortest = 1.0e9;
+    foreach (results[i]) begin
       if (results[i].pass)
         passed++;
       else
         failed++;
+      shortest = results[i].min_high < shortest ? results[i].min_high : shortest;
+      shortest = results[i].min_low < shortest ? results[i].min_low : shortest;
+      register_shortest = results[i].register_high < register_shortest ? results[i].register_high : register_shortest;
+      register_shortest = results[i].register_low < register_shortest ? results[i].register_low : register_shortest;
+    end
     $display("");
+    $display("shortest phase in the switch windows: %0.3f ns at the switch output, %0.3f ns at the lane register",
+             shortest, register_shortest);
     $display("rate switches: %0d passed, %0d failed", passed, failed);
   endtask
 
   // Main sequence
 
   initial begin
-    bit all_done;
+    bit    all_done;
+    string corner;
     void'($value$plusargs("phase_limit_ns=%f", phase_limit_ns));
+    void'($value$plusargs("distortion_limit_ns=%f", distortion_limit_ns));
+    void'($value$plusargs("halt_sample_ns=%f", halt_sample_ns));
+    if ($value$plusargs("sdf_corner=%s", corner))
+      delays = {"routed delays at the ", corner, " corner"};
     void'($value$plusargs("during_steps=%d", during_steps));
     void'($value$plusargs("during_step_ns=%f", during_step_ns));
     void'($value$plusargs("at_fall_repeats=%d", at_fall_repeats));
