@@ -246,7 +246,7 @@ $(VIEW_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 	@cp $< $@
 
 .PHONY: cts route final gds views routed-picture
-routed-picture: $(REPORT_DIR)/layout_routed.png
+routed-picture: $(REPORT_DIR)/layout_routed.png $(REPORT_DIR)/layout_signals.png
 cts: $(B)/9_tree_repair.odb
 route: $(B)/15_antenna.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def $(REPORT_DIR)/final_timing.rpt $(B)/synth/$(DESIGN_NAME).v
@@ -259,4 +259,10 @@ $(REPORT_DIR)/layout_routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/pi
 	@PICTURE_DEF=$< PICTURE_METAL=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
 	  > $(LOG_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture_routed.log; exit 1; }
+	@echo "picture in $@"
+
+$(REPORT_DIR)/layout_signals.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/picture.tcl
+	@PICTURE_DEF=$< PICTURE_METAL=1 PICTURE_SIGNAL_ONLY=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
+	  > $(LOG_DIR)/picture_signals.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture_signals.log; exit 1; }
 	@echo "picture in $@"

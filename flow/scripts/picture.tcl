@@ -14,4 +14,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend options -display_option [list Layers/[$layer getName] false]
   }
 }
+# The supply straps cover the top's macros and partitions on M5 to M7, so the
+# signal-only picture leaves them out.
+if {[info exists ::env(PICTURE_SIGNAL_ONLY)] && $::env(PICTURE_SIGNAL_ONLY)} {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)
