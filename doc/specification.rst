@@ -767,7 +767,9 @@ The die is about 135 um wide and 610 um tall (4.5:1). The four partitions,
 column, ``u_port0`` at the north. They stand 3 um in from the east edge and
 have 12 um routing channels between them. Each partition has its lane pins
 and lane clocks on its east edge, the ring in on its north and out on its
-south edge, and its NoC-side pins on its west edge. Partition pins are on M6.
+south edge, and its NoC-side pins on its west edge, with ``ring_clk`` and
+``scan_clk`` beside ``noc_clk`` in the middle of that edge. Partition pins
+are on M6.
 Each lane port of the top sits on the M6 track of the partition pin that it
 feeds, so that its net crosses the 3 um edge space as a straight wire. The
 edge space has rows of its own, 32 sites from two sites east of the
@@ -1013,16 +1015,21 @@ flops that they talk to.
 
 In shift, scan_clk reaches each partition three ways: through the noc_clk
 test mux and trunk, through the ring_clk test mux and trunk, and through the
-scan trunk to the ``scan_clk`` pin, which feeds the lane tree. The partition
+scan trunk to the ``scan_clk`` pin, which feeds the lane tree. The three
+pins sit side by side in the middle of the partition's west edge, so the
+three trunks take the same way and scale alike from SS to FF. The partition
 is signed off with all three pins on one edge, so the top must deliver them
 together. The scan trunk starts from the net of the noc_clk test mux's scan
 leg, so the three ways share the path from the ``scan_clk`` port to the
 muxes and a path between two of a partition's trees counts the 5% OCV only
 behind that point. The clock tree stage balances the legs on placement
 estimates, which missed the routed arrivals by up to 130 ps, so the ECO stage
-on the routed layout measures the pins on extracted wires and moves delay
-cells on the shift-only legs (the test muxes' scan inputs and the scan
-trunk's branches) until they meet. The same stage adds a delay cell ahead of
+on the routed layout measures the pins on extracted wires at SS and FF, adds
+the partition's own latency behind each pin at that corner (which the
+partition's flow writes beside its timing views), and moves delay cells on
+the shift-only legs (the test muxes' scan inputs and the scan trunk's
+branches) and on the ring trunk's branches until the registers behind the
+three pins meet at both corners. The same stage adds a delay cell ahead of
 each noc_clk leaf that starts more than 70 ps before the top's latest
 register or SRAM clock pin.
 

@@ -179,7 +179,7 @@ $(eval $(call layout_stage,route_repair,13_route_repair,12_detail_route.odb,$(RO
 CLOCK_ECO_SCRIPT := $(wildcard flow/$(LEVEL)/clock_eco.tcl)
 $(B)/14_eco.hash: $(B)/13_route_repair.odb FORCE
 	@flow/stamp.sh $@ '$(call values,$(REPAIR_VARS) $(ROUTE_VARS) MODE_RUNS CTS_DELAY_BUFFER TREE_SKEW_TARGET)' $(B)/13_route_repair.odb \
-	  $(COMMON_INPUTS) $(CORNER_INPUTS) flow/scripts/eco.tcl $(CLOCK_ECO_SCRIPT)
+	  $(COMMON_INPUTS) $(CORNER_INPUTS) flow/scripts/eco.tcl $(CLOCK_ECO_SCRIPT) $(BLOCK_SHIFT_LATENCY_FILES)
 
 $(B)/14_eco.odb: $(B)/14_eco.hash
 	@echo "eco of $(LEVEL)"
@@ -245,6 +245,13 @@ $(VIEW_DIR)/$(DESIGN_NAME).lef: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/abs
 $(VIEW_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).gds
 	@cp $< $@
 
+# Clock latency behind each clock pin in shift, one corner a session, which
+# the top's clock ECO reads
+$(VIEW_DIR)/$(DESIGN_NAME)_shift_latency_%.txt: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/shift_latency.tcl \
+    flow/scripts/clock_roots.tcl $(CONSTRAINT_FILES) $(CORNER_INPUTS)
+	@mkdir -p $(VIEW_DIR)
+	@VIEW_CORNER=$* $(call run_pnr,flow/scripts/shift_latency.tcl,$(LOG_DIR)/19_shift_latency_$*.log)
+
 .PHONY: cts route final gds views routed-picture
 routed-picture: $(REPORT_DIR)/layout_routed.png $(REPORT_DIR)/layout_signals.png
 cts: $(B)/9_tree_repair.odb
@@ -252,7 +259,8 @@ route: $(B)/15_antenna.odb
 final: $(FINAL_DIR)/$(DESIGN_NAME).def $(REPORT_DIR)/final_timing.rpt $(B)/synth/$(DESIGN_NAME).v
 gds: final $(FINAL_DIR)/$(DESIGN_NAME).gds
 views: final $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME).gds \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib)
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+       $(foreach corner,$(SHIFT_LATENCY_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_shift_latency_$(corner).txt)
 
 # picture of the routed level
 $(REPORT_DIR)/layout_routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/picture.tcl

@@ -52,8 +52,8 @@ if {$level eq "ncb_port"} {
   set chain_domains {lane lane lane lane lane noc noc ring}
   set sides {
     right {lane_clk_a lane_clk_b lane_rst_n lane_rx_data* lane_tx_data*}
-    left {noc_clk noc_rst_n port_rst link_up rx_* tx_* replay_* deq_*}
-    top {ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in*}
+    left {noc_clk ring_clk scan_clk noc_rst_n port_rst link_up rx_* tx_* replay_* deq_*}
+    top {ring_rst_n ring_in_* scan_en test_mode scan_in*}
     bottom {ring_out_* scan_out*}
   }
 } else {

@@ -19,8 +19,8 @@ export CORE_MARGIN := 1.08
 export PIN_LAYER_HORIZONTAL := M6
 export PIN_LAYER_VERTICAL := M5
 export PINS_EAST := lane_clk_a lane_clk_b lane_rst_n lane_rx_data* lane_tx_data*
-export PINS_WEST := noc_clk noc_rst_n port_rst link_up rx_* tx_* replay_* deq_*
-export PINS_NORTH := ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in*
+export PINS_WEST := noc_clk ring_clk scan_clk noc_rst_n port_rst link_up rx_* tx_* replay_* deq_*
+export PINS_NORTH := ring_rst_n ring_in_* scan_en test_mode scan_in*
 export PINS_SOUTH := ring_out_* scan_out*
 # The pin plan keeps the pins off the straps of the power grid, which comes
 # later, so it reads their settings.
@@ -63,12 +63,16 @@ export CTS_MAX_SKEW := 40
 export PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 # Root delay, as port:buffers. The lane tree sits behind the test mux and the
-# clock switch, about 150 ps later than the noc tree and 190 ps later than
-# the ring tree at the slow corner. In shift mode all three trees carry
-# scan_clk, so the noc and ring roots get a buffer chain that matches them to
-# the lane tree.
+# clock switch, later than the noc and ring trees. In shift mode all three
+# trees carry scan_clk, so the noc and ring roots get a buffer chain toward
+# the lane tree. The noc chain stops three cells short, about 30 ps at SS:
+# with the noc registers later than the mean in shift, the shift repair
+# padded the NoC inputs for hold and noc_clk setup fell to -25 to -104 ps.
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
-export CTS_ROOT_DELAY := noc_clk:5 ring_clk:7
+export CTS_ROOT_DELAY := noc_clk:3 ring_clk:8
+
+# views for the top: the shift latency behind each clock pin at these corners
+export SHIFT_LATENCY_CORNERS := slow fast
 
 # Inputs of clock gates that carry data, never a clock
 export CLOCK_DATA_PINS := u_clock_switch.u_open_a/B u_clock_switch.u_open_b/B

@@ -182,14 +182,42 @@ set west [list \
 # north: scan and ring inputs
 set north [list \
   "scan in" [buses {scan_in}] \
-  "test" [buses {scan_clk scan_en test_mode}] \
-  "ring control" [buses {ring_clk ring_rst_n}] \
+  "test" [buses {scan_en test_mode}] \
+  "ring control" [buses {ring_rst_n}] \
   "ring in" [buses {ring_in_valid ring_in_data}]]
 
 set placed [dict create]
 foreach {side groups} [list east $east west $west north $north] {
   dict set placed $side [place_edge $side $groups]
 }
+
+# ring_clk and scan_clk beside noc_clk
+# In shift all three carry scan_clk, and the top's trunks then reach them
+# along the same way, so that they scale alike from SS to FF. From the north
+# edge, the scan_clk pin's way to the clock switch in the middle was 80 um of
+# wire, and the lane registers came 20 to 45 ps later at FF than at SS
+# against the noc registers. The two take the nearest free tracks, so that
+# the other pins keep their places.
+lassign [pin_slots west] west_layer west_slots
+set taken [dict values [dict get $placed west]]
+set noc_along [dict get $placed west noc_clk]
+set free {}
+foreach slot $west_slots {
+  if {$slot ni $taken} {
+    lappend free [list [expr {abs($slot - $noc_along)}] $slot]
+  }
+}
+set free [lsort -integer -index 0 $free]
+if {[llength $free] < 2} {
+  error "no free track beside noc_clk for ring_clk and scan_clk"
+}
+set west_clocks [dict get $placed west]
+foreach name {ring_clk scan_clk} entry [lrange $free 0 1] {
+  place_at $name west $west_layer [lindex $entry 1]
+  dict set west_clocks $name [lindex $entry 1]
+}
+dict set placed west $west_clocks
+lappend west "clocks beside noc_clk" {ring_clk scan_clk}
 
 # south: ring and scan outputs
 # Each output sits under its input twin on the north edge, so that the ring

@@ -1,8 +1,8 @@
-# Clock ECO: the partitions' clock pins meet in shift, on the extracted layout
+# Clock ECO: the partitions' registers meet in shift, on the extracted layout
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
-set corners {slow}
+set corners {slow fast}
 read_corner_views $corners
 read_db $result_dir/14_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -15,12 +15,14 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # In shift, scan_clk reaches each partition three ways: through the noc_clk
 # test mux and the noc trunk, through the ring_clk test mux and the ring
 # trunk, and through the scan trunk to the scan_clk pin, which feeds the lane
-# tree. The partition's own sign-off times shift with all three pins on one
-# edge, and repairs its hold for that. The clock tree stage balances the legs
-# on placement estimates, which missed by up to 130 ps: the scan pins came
-# 100 to 130 ps after the noc pins on the routed layout. Here the legs are
-# matched again on extracted wires. Only shift-only legs change: the scan
-# inputs of the two test muxes and the scan trunk.
+# tree. The clock tree stage balances these legs on placement estimates. Here
+# they are set again on extracted wires, at the slow and the fast corner, so
+# that the registers behind the three pins meet: each pin's arrival plus the
+# partition's own latency behind it, which the partition's views list per
+# corner. Matching the pins alone left the lane registers 30 to 80 ps behind
+# the noc registers, since the partition's trees are not equal in shift and
+# the legs scale differently from SS to FF. Only shift-only legs change: the
+# scan inputs of the two test muxes and the scan trunk.
 set noc_leg u_noc_clock_mux.u_mux/B1
 set ring_leg u_ring_clock_mux.u_mux/B1
 set delay_cell $::env(CTS_DELAY_BUFFER)
@@ -42,17 +44,33 @@ proc arrival {pin} {
   return $time
 }
 
+# Rising arrival at one corner, midway between early and late
+proc midpoint {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [exact_pin $pin]]
+  set head "(scan_clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising scan_clk arrival at $pin at the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+set ports {u_port0 u_port1 u_port2 u_port3}
+set clock_pins {noc_clk ring_clk scan_clk}
+
 proc pin_arrivals {label} {
   set result [dict create]
-  puts [format "%-8s %-8s %9s %9s %9s" $label partition noc_clk ring_clk scan_clk]
-  foreach port {0 1 2 3} {
-    set times [lmap pin {noc_clk ring_clk scan_clk} {arrival u_port$port/$pin}]
-    dict set result u_port$port $times
-    puts [format "%-8s %-8s %9.1f %9.1f %9.1f" "" u_port$port {*}$times]
+  puts [format "%-8s %-6s %-8s %9s %9s %9s" $label corner partition noc_clk ring_clk scan_clk]
+  foreach corner $::corners {
+    foreach port $::ports {
+      set times [lmap pin $::clock_pins {midpoint $port/$pin $corner}]
+      dict set result $corner $port $times
+      puts [format "%-8s %-6s %-8s %9.1f %9.1f %9.1f" "" $corner $port {*}$times]
+    }
   }
   return $result
 }
@@ -71,85 +89,121 @@ proc driver_input {pin} {
   return "[get_full_name $cell]/A"
 }
 
+# Partition latency behind each clock pin in shift, per corner
+set latency [dict create]
+foreach path $::env(BLOCK_SHIFT_LATENCY_FILES) {
+  if {![regexp {_shift_latency_([a-z]+)\.txt$} $path -> corner]} {
+    error "no corner in the name $path"
+  }
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) (\d+) (-?[0-9.]+)$} $line -> pin count value]} {
+      dict set latency $corner $pin $value
+    }
+  }
+  close $file
+}
+foreach corner $corners {
+  foreach pin $clock_pins {
+    if {![dict exists $latency $corner $pin]} {
+      error "no $corner shift latency of $pin in $::env(BLOCK_SHIFT_LATENCY_FILES)"
+    }
+  }
+}
+
 # The shift constraints, read once the wires are extracted, so that the mean
 # arrival behind them is the extracted one
 extract_parasitics -ext_model_file $rules -for_timing
 read_built_constraints [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 set before [pin_arrivals before]
 
-# Delay of one delay cell on a clock leg, read from the chains that the tree
-# stage built ahead of the noc_clk test mux
-set samples {}
-foreach cell [get_cells -quiet *_delay*] {
-  if {[get_property $cell ref_name] ne $delay_cell} {
-    continue
+# Delay of one delay cell on a clock leg at each corner, read from the cells
+# that the tree stage put on the shift legs
+set step [dict create]
+foreach corner $corners {
+  set samples {}
+  foreach cell [get_cells -quiet *_delay*] {
+    if {[get_property $cell ref_name] ne $delay_cell} {
+      continue
+    }
+    set name [get_full_name $cell]
+    if {[catch {expr {[midpoint $name/Y $corner] - [midpoint $name/A $corner]}} sample] == 0} {
+      lappend samples $sample
+    }
   }
-  set name [get_full_name $cell]
-  set rise_in [get_property [get_pins $name/A] arrival_max_rise]
-  set rise_out [get_property [get_pins $name/Y] arrival_max_rise]
-  if {$rise_in ne "" && $rise_out ne ""} {
-    lappend samples [expr {$rise_out - $rise_in}]
+  if {[llength $samples] == 0} {
+    error "no delay cell on a clock leg to measure"
   }
-}
-if {[llength $samples] == 0} {
-  error "no delay cell on a clock leg to measure"
-}
-set step [mean $samples]
-puts [format "delay cell %s: %.1f ps at SS, mean of %d" $delay_cell $step [llength $samples]]
-
-# Steps of the delay cell that come closest to a difference
-proc steps_for {difference} {
-  return [expr {max(0, int(round($difference / $::step)))}]
+  dict set step $corner [mean $samples]
+  puts [format "delay cell %s: %.1f ps at the %s corner, mean of %d" $delay_cell [mean $samples] $corner [llength $samples]]
 }
 
-# ring_clk against noc_clk, by the mean over the four partitions
-set noc_times [lmap port {0 1 2 3} {lindex [dict get $before u_port$port] 0}]
-set ring_times [lmap port {0 1 2 3} {lindex [dict get $before u_port$port] 1}]
-set ring_late [expr {[mean $ring_times] - [mean $noc_times]}]
-set ring_steps [steps_for [expr {-$ring_late}]]
-set noc_steps [steps_for $ring_late]
-
-# scan_clk against the other two, per branch of the scan trunk. The scan
-# pins sit on the partitions' north edges, and a delay cell ahead of one pin
-# alone came out 70 ps slower than its branch, so the two partitions of a
-# branch share its correction and may differ by some 20 ps.
-set scan_branches {north {u_port0 u_port1} south {u_port2 u_port3}}
-set lateness [dict create]
-dict for {branch ports} $scan_branches {
-  set differences {}
-  foreach port $ports {
-    lassign [dict get $before $port] noc ring scan
-    set target [expr {($noc + $noc_steps * $step + $ring + $ring_steps * $step) / 2.0}]
-    lappend differences [expr {$scan - $target}]
-  }
-  dict set lateness $branch [mean $differences]
-}
-set latest [tcl::mathfunc::max {*}[dict values $lateness]]
-
-# A scan trunk that comes late first loses the delay cells that the tree stage
-# put ahead of it, then both test mux legs wait for it. A branch that is then
-# early gets delay cells ahead of its buffer.
+# Register arrival behind each pin, and the worst spread over the partitions
+# and corners for a plan of steps: the noc leg and the ring leg of the test
+# muxes, the ring trunk's north or south branch, the scan trunk's north and
+# south branches, and scan trunk delay cells removed. Each trunk branch feeds
+# two partitions. The ring branches carry ring_clk in every mode, and a step
+# there only evens the two halves of the die, which sat 40 ps apart on the
+# routed layout. A delay cell ahead of one scan pin alone came out 70 ps
+# slower than its branch, so there are no steps for single partitions.
+set branches {north {u_port0 u_port1} south {u_port2 u_port3}}
 set trunk_delays [lsort [lmap cell [get_cells -quiet scan_clk_trunk_delay*] {get_full_name $cell}]]
-set removed {}
-if {$latest > $step / 2.0} {
-  set count [expr {min([llength $trunk_delays], [steps_for $latest])}]
-  set removed [lrange $trunk_delays 0 [expr {$count - 1}]]
-}
-set remaining [expr {$latest - [llength $removed] * $step}]
-set both_steps [steps_for $remaining]
-incr noc_steps $both_steps
-incr ring_steps $both_steps
-
-set branch_steps [dict create]
-dict for {branch late} $lateness {
-  set early [expr {[llength $removed] * $step + $both_steps * $step - $late}]
-  dict set branch_steps $branch [steps_for $early]
+proc branch_of {port} {
+  return [expr {$port in [dict get $::branches north] ? "north" : "south"}]
 }
 
-puts [format "ring_clk %.1f ps behind noc_clk, scan_clk %.1f ps behind on the latest branch" $ring_late $latest]
-puts "plan: remove [llength $removed] scan trunk delay cells; add $noc_steps on the noc_clk scan leg,\
-  $ring_steps on the ring_clk scan leg, [dict get $branch_steps north] on the north scan branch,\
-  [dict get $branch_steps south] on the south one"
+proc spread_of {plan {arrivals ""}} {
+  if {$arrivals eq ""} {
+    set arrivals $::before
+  }
+  set worst 0.0
+  foreach corner $::corners {
+    set unit [dict get $::step $corner]
+    foreach port $::ports {
+      lassign [dict get $arrivals $corner $port] noc_pin ring_pin scan_pin
+      set branch [branch_of $port]
+      set noc [expr {[dict get $plan noc] * $unit}]
+      set ring [expr {([dict get $plan ring] + [dict get $plan ring_$branch]) * $unit}]
+      set scan [expr {([dict get $plan scan_$branch] - [dict get $plan removed]) * $unit}]
+      set times [list \
+        [expr {$noc_pin + [dict get $::latency $corner noc_clk] + $noc}] \
+        [expr {$ring_pin + [dict get $::latency $corner ring_clk] + $ring}] \
+        [expr {$scan_pin + [dict get $::latency $corner scan_clk] + $scan}]]
+      set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+    }
+  }
+  return $worst
+}
+
+set none [dict create noc 0 ring 0 ring_north 0 ring_south 0 scan_north 0 scan_south 0 removed 0]
+set plan $none
+set best_spread [spread_of $none]
+set best_cells 0
+for {set removed 0} {$removed <= [llength $trunk_delays]} {incr removed} {
+  for {set noc 0} {$noc <= 6} {incr noc} {
+    for {set ring 0} {$ring <= 6} {incr ring} {
+      for {set ring_offset -3} {$ring_offset <= 3} {incr ring_offset} {
+        for {set north 0} {$north <= 8} {incr north} {
+          for {set south 0} {$south <= 8} {incr south} {
+            set trial [dict create noc $noc ring $ring ring_north [expr {max(0, $ring_offset)}] \
+              ring_south [expr {max(0, -$ring_offset)}] scan_north $north scan_south $south removed $removed]
+            set spread [spread_of $trial]
+            set cells [expr {$noc + $ring + abs($ring_offset) + $north + $south}]
+            if {$spread < $best_spread - 1.0 || ($spread < $best_spread + 1.0 && $cells < $best_cells)} {
+              set plan $trial
+              set best_spread $spread
+              set best_cells $cells
+            }
+          }
+        }
+      }
+    }
+  }
+}
+set removed [lrange $trunk_delays 0 [expr {[dict get $plan removed] - 1}]]
+set spread_before [spread_of $none]
+puts [format "register spread over partitions and corners: %.1f ps now, %.1f ps planned" $spread_before $best_spread]
+puts "plan: $plan"
 
 # Early leaves of the noc_clk tree
 # The tree builder leaves a few leaves of the top's own noc_clk registers
@@ -246,10 +300,12 @@ foreach leaf $early_leaves {
   set clock_input [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
   add_chain $leaf/$clock_input 1 noc_leaf
 }
-add_chain $noc_leg $noc_steps noc_scan_leg
-add_chain $ring_leg $ring_steps ring_scan_leg
-dict for {branch count} $branch_steps {
-  add_chain [driver_input [lindex [dict get $scan_branches $branch] 0]/scan_clk] $count scan_trunk_$branch
+add_chain $noc_leg [dict get $plan noc] noc_scan_leg
+add_chain $ring_leg [dict get $plan ring] ring_scan_leg
+dict for {branch branch_ports} $branches {
+  set first [lindex $branch_ports 0]
+  add_chain [driver_input $first/ring_clk] [dict get $plan ring_$branch] ring_trunk_$branch
+  add_chain [driver_input $first/scan_clk] [dict get $plan scan_$branch] scan_trunk_$branch
 }
 
 # Only the new cells move into legal sites.
@@ -283,17 +339,21 @@ set noc_times_after [lmap iterm [tree_sinks [$noc_root getNet]] {
 set noc_skew_after [expr {[tcl::mathfunc::max {*}$noc_times_after] - [tcl::mathfunc::min {*}$noc_times_after]}]
 
 set report [open $report_dir/clock_eco.rpt w]
-puts $report [format "delay cell %s, %.1f ps at SS" $delay_cell $step]
-puts $report "removed from the scan trunk: [llength $removed]; added: noc_clk scan leg $noc_steps,\
-  ring_clk scan leg $ring_steps, north scan branch [dict get $branch_steps north], south [dict get $branch_steps south]"
+puts $report [format "delay cell %s, %.1f ps at SS, %.1f ps at FF" $delay_cell [dict get $step slow] [dict get $step fast]]
+puts $report [format "register spread in shift over partitions and corners: %.1f ps before, %.1f ps planned" $spread_before $best_spread]
+puts $report "plan in delay cells: $plan"
 puts $report [format "noc_clk tree of the top, %d sinks: skew %.1f ps before, %.1f ps after, %d leaves delayed" \
   [llength $noc_times] $noc_skew $noc_skew_after [llength $early_leaves]]
 puts $report ""
-puts $report [format "%-8s %-8s %9s %9s %9s %12s" stage partition noc_clk ring_clk scan_clk "spread, ps"]
+puts $report [format "register spread in shift after the ECO: %.1f ps" [spread_of $none $after]]
+puts $report ""
+puts $report [format "%-8s %-6s %-8s %9s %9s %9s %12s" stage corner partition noc_clk ring_clk scan_clk "spread, ps"]
 foreach {label times} [list before $before after $after] {
-  dict for {port values} $times {
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    puts $report [format "%-8s %-8s %9.1f %9.1f %9.1f %12.1f" $label $port {*}$values $spread]
+  dict for {corner by_port} $times {
+    dict for {port values} $by_port {
+      set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+      puts $report [format "%-8s %-6s %-8s %9.1f %9.1f %9.1f %12.1f" $label $corner $port {*}$values $spread]
+    }
   }
 }
 close $report

@@ -15,6 +15,8 @@ export MACRO_LIB_FILES := $(SRAM_LIB_FILES)
 export BLOCK_LEF_FILES := build/ncb_port/views/ncb_port.lef
 export BLOCK_LIB_FILES := build/ncb_port/views/ncb_port_slow.lib
 export BLOCK_GDS_FILES := build/ncb_port/views/ncb_port.gds
+export BLOCK_SHIFT_LATENCY_FILES := build/ncb_port/views/ncb_port_shift_latency_slow.txt \
+                                    build/ncb_port/views/ncb_port_shift_latency_fast.txt
 
 # floorplan
 # Widths across one band, west to east, and the spaces around the partitions.
