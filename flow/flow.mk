@@ -270,7 +270,7 @@ $(REPORT_DIR)/layout_routed.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/pi
 	@echo "picture in $@"
 
 $(REPORT_DIR)/layout_signals.png: $(FINAL_DIR)/$(DESIGN_NAME).def flow/scripts/picture.tcl
-	@PICTURE_DEF=$< PICTURE_METAL=1 PICTURE_SIGNAL_ONLY=1 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$< PICTURE_METAL=1 PICTURE_SIGNAL_ONLY=1 PICTURE_TOP_LEVEL=4 PICTURE_RESOLUTION=0.5 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
 	  > $(LOG_DIR)/picture_signals.log 2>&1 || { tail -n 20 $(LOG_DIR)/picture_signals.log; exit 1; }
 	@echo "picture in $@"
