@@ -9,10 +9,18 @@ was fixed for it. Rows 19 to 24 were found later, by working cases through the
 fixed specification in the same way.
 
 The last column names the testbench run, or the flow or sign-off run, that
-must show the fix. It says "planned" where that run does not exist yet.
-Every bench run named here passes on the RTL. The flow and sign-off runs
-named belong to the full pass to GDS, of which only the partition's first
-sign-off has run.
+must show the fix. Every one of them has now run. In the release run
+(``make signoff`` from a clean clone of commit 316b7a3) every bench run named
+here passes on the RTL, and so do the netlist simulations (scan shift through
+all 44 chains, 1,352 rate switches, both latencies), the sign-off checks of
+constraints, exceptions, crossings and clocks at both levels. CI's
+floorplan and scan checks pass on every landing. Two rows are not yet shown in full. For row 10,
+the top's sign-off still reads hold misses in shift at the lane inputs
+(-84.3 ps at SS to -128.9 ps at FF), and flat timing in shift misses hold by
+58.7 ps (SS) and 72.5 ps (FF) between a partition's clock trees. For row 18,
+flat timing passes in full and half at SS and FF and fails in shift as in
+row 10. Row 14's global route of the top left overflow only on edges with
+free tracks, and the router finished with no violation.
 
 .. list-table:: Findings
    :header-rows: 1

@@ -39,7 +39,8 @@ The partition's views have the same names with ``ncb_port`` in place of
      - routed Verilog, the partitions as instances of ``ncb_port``
    * - SPEF
      - ``ncb_top.spef``
-     - top level only, with the partition's own SPEF in its folder
+     - top level only, with the partition's own SPEF in its folder. ASAP7
+       has one set of extraction rules, so one SPEF serves every corner.
    * - SDC
      - ``constraints/full.sdc``, ``half.sdc``, ``shift.sdc``
      - one per mode, with the files that they source. They source the
@@ -61,6 +62,16 @@ figures themselves are given by the sign-off runs of both levels.
 For a system simulation, the black box is used with the LEF and Liberty
 views, and the RTL (``rtl/``) with its SRAM models is used wherever the
 bridge's behavior matters.
+
+``make handoff`` ends by reading every view back (``make handoff-check``,
+findings in ``build/handoff/readback.rpt``). The timer links the top's
+netlist with the partition's LEF and Liberty at each corner and reads the
+SPEF of each level, which must annotate every net. The stub, the LEF and the
+Liberty of each level must have the same pins, the GDS must have the LEF's
+outline and a shape and label for every pin, and the pin order must list
+every lane pin once. On the release layout all 98 findings pass. Timed
+from the views alone, the top shows the lane-input hold that is explained
+under Timing below.
 
 Pins
 ----
@@ -154,10 +165,46 @@ Clocks and resets
      - tester, scan only
      -
 
-The insertion figures are the block's clock tree limits, and the measured
-values come from the sign-off runs. The clocks need no phase relation to each
-other. Only one lane source per port needs to run, the one that CONTROL.rate
-selects.
+The insertion figures are the block's clock tree limits. The clocks need no
+phase relation to each other. Only one lane source per port needs to run,
+the one that CONTROL.rate selects.
+
+The trees as built, measured by flat timing across both levels and by the
+top's own clock check on the release layout (late arrival at the register
+clock pins, from the block's clock pin):
+
+.. list-table:: Clock insertion and skew as built
+   :header-rows: 1
+
+   * - Clock, modes
+     - Registers
+     - Insertion, SS / FF (ps)
+     - Skew, SS / FF (ps)
+   * - ``noc_clk``, full and half
+     - top and partitions
+     - 532.8 / 314.3
+     - 52.8 / 45.2 across the levels, 61.9 / 55.3 over the top's own
+   * - ``pN_lane_clk``, full
+     - lane registers of port N
+     - 306.7 / 166.9
+     - 14.8 / 12.4
+   * - ``pN_lane_clk``, half
+     - lane registers of port N
+     - 307.6 / 167.8
+     - 14.8 / 12.4
+   * - ``ring_clk``, full and half
+     - the top's ring registers
+     - 685.3 / 397.1
+     - 18.5 / 5.6
+   * - ``scan_clk``, shift
+     - the top's registers
+     - 838.3 / 507.0
+     - 61.9 / 55.3
+
+The ring tree has no insertion limit, since the ring's ports have 2.5 ns of
+the 5 ns period outside. In shift the partitions' registers arrive up to
+about 60 ps after the mean of the top's at SS, which is the open hold item
+below.
 
 ``noc_rst_n``, ``ring_rst_n`` and each ``pN_lane_rst_n`` are low active and
 may be driven asynchronously, in any order. Their minimum lengths are given
@@ -166,8 +213,68 @@ grant its egress credits on ``pN_noc_out_credit`` only after the bridge's NoC
 reset has ended, as given in the *Rinkite-NCB interface*, section Ports during
 and after reset, because credits sent earlier are not counted.
 
+Timing
+------
+
+Every port budget counts from the mean clock arrival at the registers that
+the port feeds or is fed from, as the *Rinkite-NCB specification* gives
+them:
+
+.. list-table:: Port budgets, outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, output delay
+   * - ``pN_noc_*``
+     - ``noc_clk``
+     - 400 ps of 1 ns
+   * - ``pN_lane_rx_data``, ``pN_lane_tx_data``
+     - ``pN_lane_clk``
+     - 45% of the period (0.9 ns full, 1.8 ns half)
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.5 ns of 5 ns
+   * - every data port in shift
+     - ``scan_clk``
+     - 40% of 10 ns
+
+The lane registers sit inside the partitions, about 300 ps behind the lane
+clock pins at SS. Timed from the views, the top counts the lane budgets from
+the clock pin instead, and the views' hold arcs then read -183 ps (SS) to
+-115 ps (FF) at the lane inputs in full and half. Flat timing, which sees the
+lane registers, meets hold there (worst hold of the whole design +35.3 ps SS,
++9.9 ps FF). Chip-level timing of the lane interface should therefore use
+the flat netlists and parasitics of both levels, or take the lane budgets
+from the mean arrival at the partitions' lane registers.
+
+One item is open in the release. In shift, hold between a partition's clock
+trees and at the lane inputs misses by up to 58.7 ps (SS) and 72.5 ps (FF)
+in flat timing, and by up to 128.9 ps at the lane inputs in the top's
+sign-off. Shift runs at 100 MHz from the tester, so the misses are hold
+checks of the D pins of scan flops that shift does not take, and of the
+functional paths that a capture pulse would use. A tester should not rely
+on capture across a partition's clock trees until this is closed.
+
+Register ring
+-------------
+
+The 16-bit ring enters at ``ring_in_valid`` and ``ring_in_data`` on the north
+edge, passes the top's node and then ``u_port0`` to ``u_port3``, and leaves
+at ``ring_out_valid`` and ``ring_out_data`` on the south edge, so the next
+bridge is chained from there. A word is addressed by its hop count, the top's
+node being hop 0 and port N hop N+1. The words and registers are given in the
+*Rinkite-NCB interface* document.
+
 Power
 -----
+
+At the testbench's sustained workload (full rate on every port), the sign-off
+reads 272.6 mW for the block at the typical corner, and the partition's own
+sign-off reads 11.9 mW for one port. The SRAMs' share rests on their
+typical-only views, so the figure is an estimate. The static IR drop at that load is 1.34% (VDD) and
+1.29% (VSS) at the top and 0.16% in the partition, within the 2.0% and 1.0%
+shares of the 3% limit.
 
 The block's supplies are VDD and VSS. Its supply pins are the top's M7 straps,
 which run north-south over the whole die outside the kept M7 tracks. The
@@ -205,6 +312,16 @@ the same rate. A ring reset sets all ports back to full rate. After a
 change of channel, REPLAY_TIMER must be set above the round trip, as derived
 in the *Rinkite-NCB specification*, section Replay window and timer.
 
+The switch is simulated on the routed netlists. In zero delay, all 1,352
+switches of the four ports (both directions, with the old source running,
+stopped resting high and stopped resting low, and stopped during the switch)
+show no lane_clk phase under 1.000 ns. With the partition's routed delays
+(SDF) at SS and FF, 338 of 338 switches of one port pass. There the limit is
+1 ns less the duty distortion that the same probe shows in steady running
+(at most 50 ps), because the clock buffers alone shorten one phase by up to
+25 ps at SS. The shortest phases were 0.986 ns at the switch output and
+0.975 ns at a lane register (SS), 0.996 and 0.993 ns (FF).
+
 Scan
 ----
 
@@ -234,5 +351,7 @@ held at 0.
      - ``u_portN``
      - ring_clk
 
-The length of each chain will be given by the scan check, which has not been
-run yet.
+The longest chain holds 1,440 flops at the top and 992 in a partition, so
+shifting all 44 chains takes 1,440 shift cycles after two scan_clk pulses
+that clear the clock switch's release stages. The scan shift simulation on
+the routed netlists passes every chain bit for bit.

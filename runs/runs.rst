@@ -124,6 +124,57 @@ row.
      - 0
      - 12,866
 
+   * - `closure_round2`_ (release run)
+     - ncb_port
+     - 316b7a3
+     - sign-off (27 checks pass), layout identical to the first round's
+     - +11.3 (SS, full and half)
+     - 0
+     - +2.4 (FF)
+     - as in the first round
+     - 0
+     - 5,520
+   * - `closure_round2`_ (release run)
+     - ncb_top
+     - 316b7a3
+     - sign-off (27 checks pass), layout identical to the first round's
+     - +24.3 (sign-off)
+     - 0
+     - -182.8 (lane inputs, views); flat shift -58.7 SS, -72.5 FF
+     - as in the first round
+     - 0
+     - 12,866
+   * - `closure_round2`_ (attempt 4, scratch)
+     - ncb_top
+     - clock ECO on register groups, partition of 316b7a3
+     - GDS, flat timing
+     - not recorded
+     - not recorded
+     - flat shift -72.9 SS, -52.9 FF
+     - not recorded
+     - 0
+     - not recorded
+   * - `closure_round2`_ (attempt 5, scratch)
+     - ncb_port
+     - flow of db58e7b
+     - sign-off (28 checks pass)
+     - +11.0 (SS, full and half)
+     - 0
+     - +7.9 (FF)
+     - not recorded
+     - 0
+     - 5,502
+   * - `closure_round2`_ (attempt 5, scratch)
+     - ncb_top
+     - flow of db58e7b
+     - GDS, flat timing
+     - +20.4 (flat, SS)
+     - 0
+     - flat shift -47.4 SS, -30.0 FF
+     - not recorded
+     - 0
+     - not recorded
+
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
 .. _top_placement: top_placement.rst
@@ -132,3 +183,4 @@ row.
 .. _top_route: top_route.rst
 .. _top_signoff: top_signoff.rst
 .. _closure_round1: closure_round1.rst
+.. _closure_round2: closure_round2.rst
