@@ -29,10 +29,10 @@ ncb_top,bench_three_vc_payload_gbps,94.933
 ncb_top,cell_area_um2,12866.4
 ncb_top,core_area_um2,80691.9
 ncb_top,die_area_um2,82278.4
-ncb_top,excepted_endpoints,11832
-ncb_top,exceptions,22
+ncb_top,excepted_endpoints,11912
+ncb_top,exceptions,24
 ncb_top,hold_slack_ns,-0.183306
-ncb_top,max_delays_ns,12
+ncb_top,max_delays_ns,22
 ncb_top,period_ns,1
 ncb_top,power_mw,272.562
 ncb_top,setup_slack_ns,0.024329
