@@ -72,7 +72,9 @@ CI run beside it.
 The routed-delay rate switch (``make rate-switch-port-sdf``) and the hand-off
 read-back (``make handoff-check``) came later than 316b7a3 and ran on the
 same layout outside the release run: 338 of 338 switches at SS and at FF, and
-98 of 98 read-back findings.
+98 of 98 read-back findings. ``make handoff`` in the release clone then built
+every view of both levels in 5 min 43 s, and the read-back of that folder
+passed 98 of 98 too.
 
 Hold in shift across the levels
 -------------------------------
