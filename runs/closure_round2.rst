@@ -150,5 +150,22 @@ on each side, the partition's shift hold margin is 9.5 ps at FF, and the
 registers behind the three pins still spread 20 ps. A step that the ECO
 plans from the measured effect of its own cells, and a partition shift
 repair with some 25 ps of extra hold margin on paths between its trees
-alone, are the next things to try. Attempt 5 was not taken through the top's
-sign-off in this round.
+alone, are the next things to try.
+
+Attempt 5 is the flow of db58e7b, on ``main`` after the release. Its scratch
+top went through a whole ``signoff run`` (not through ``make signoff``). The
+shift hold rows at the lane inputs improved a lot, but ``clocks`` failed on
+a slew that the release layout does not have::
+
+   fail hold/shift/SS: -0.014569 ns, p1_lane_rx_data[155] to u_port1/lane_rx_data[155];
+        111 of 39110 endpoints miss        (release: -84.3 ps, 823 endpoints)
+   fail hold/shift/FF: -0.049267 ns, 1028 of 39110 endpoints miss  (release: -128.9 ps)
+   fail slew/full/TT: 90.574 ps (at most 60), u_engine1.u_rx.write_vc[1]$_DFF_P_/CLK;
+        2 of 15927 pins over
+
+The worst pin is on a leaf that drives one flop and the clock pins of two
+register files (four pins), since the clock tree stage hangs each SRAM clock
+pin on the leaf of the nearest flop and here two macros found the same
+one-flop leaf. A cap on SRAM pins per leaf in that step is the fix to try.
+Setup +23.6 ps, cell area 12,637 um2, the full and half lane-input rows
+-188.9 to -116.6 ps as before.

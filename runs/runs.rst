@@ -167,13 +167,13 @@ row.
    * - `closure_round2`_ (attempt 5, scratch)
      - ncb_top
      - flow of db58e7b
-     - GDS, flat timing
-     - +20.4 (flat, SS)
+     - sign-off (27 checks pass; clocks fails on slew at 2 pins)
+     - +23.6 (sign-off)
      - 0
-     - flat shift -47.4 SS, -30.0 FF
+     - shift lane inputs -14.6 SS, -49.3 FF; flat shift -47.4 SS, -30.0 FF
      - not recorded
      - 0
-     - not recorded
+     - 12,637
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst

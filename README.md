@@ -35,7 +35,11 @@ Since the release, `main` also carries a change of the shift clocking
 `noc_clk`, and a clock ECO that balances the registers behind the three pins
 at SS and FF. In a scratch build of that flow the partition gives SIGNOFF
 PASS and flat timing in shift improves from -58.7 / -72.5 ps to -47.4 /
--30.0 ps (SS / FF). That build has not been through a whole `make signoff`.
+-30.0 ps (SS / FF). The top's own sign-off of that build reads the shift
+hold at the lane inputs as -14.6 / -49.3 ps (from -84.3 / -128.9 ps), but it
+fails `clocks` on a slew of 90.6 ps against 60 ps at two clock pins, where
+two register files were hung on one small leaf. That build has not been
+through a whole `make signoff`, and `signoff/pending` lists the slew.
 
 | Target | Specification | Measured (release run, 316b7a3) | Where from | State |
 |---|---|---|---|---|
