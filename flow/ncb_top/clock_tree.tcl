@@ -138,6 +138,9 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   {*}[tree_skew_options $::env(CTS_MAX_SKEW)]
 
 # SRAM clock pins onto the register tree
+# A leaf takes at most CTS_SRAM_PINS_PER_LEAF of them. Two register files
+# that found the same one-flop leaf put four clock pins on it, and the flop
+# behind them saw 90.6 ps of slew at TT against 60.
 set sram_nets [dict create]
 foreach entry $hung {
   lassign $entry iterm registers
@@ -145,6 +148,10 @@ foreach entry $hung {
   set nearest ""
   set best 0
   foreach register $registers {
+    set name [[$register getNet] getName]
+    if {[dict exists $sram_nets $name] && [dict get $sram_nets $name] >= $::env(CTS_SRAM_PINS_PER_LEAF)} {
+      continue
+    }
     lassign [pin_location $register] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$nearest eq "" || $distance < $best} {
@@ -152,8 +159,11 @@ foreach entry $hung {
       set best $distance
     }
   }
+  if {$nearest eq ""} {
+    error "every leaf beside [[$iterm getInst] getName] has its share of SRAM clock pins"
+  }
   $iterm connect [$nearest getNet]
-  dict set sram_nets [[$nearest getNet] getName] 1
+  dict incr sram_nets [[$nearest getNet] getName]
 }
 
 # An SRAM clock pin loads its leaf like some 60 flops, and a leaf that took

@@ -82,6 +82,7 @@ export CTS_CLUSTER_DIAMETER := 20
 export CTS_MAX_SKEW := 40
 export PORT_BUFFER := BUFx2_ASAP7_75t_R
 export SRAM_CLOCK_PINS := clk rclk wclk
+export CTS_SRAM_PINS_PER_LEAF := 2
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 export CTS_TRUNK_TOLERANCE := 15
 # Skew over the top's own noc_clk registers and SRAM clock pins that the
