@@ -80,7 +80,7 @@ export CLOCK_DATA_PINS := u_clock_switch.u_open_a/B u_clock_switch.u_open_b/B
 # timing repair, in ps
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
-export REPAIR_EXCEPTIONS :=
+export REPAIR_EXCEPTIONS := constraints/ncb_port/tree_hold.tcl
 
 # routing
 # Share of each layer's tracks that the global router holds back for pin
