@@ -62,19 +62,6 @@ proc mean {values} {
 set ports {u_port0 u_port1 u_port2 u_port3}
 set clock_pins {noc_clk ring_clk scan_clk}
 
-proc pin_arrivals {label} {
-  set result [dict create]
-  puts [format "%-8s %-6s %-8s %9s %9s %9s" $label corner partition noc_clk ring_clk scan_clk]
-  foreach corner $::corners {
-    foreach port $::ports {
-      set times [lmap pin $::clock_pins {midpoint $port/$pin $corner}]
-      dict set result $corner $port $times
-      puts [format "%-8s %-6s %-8s %9.1f %9.1f %9.1f" "" $corner $port {*}$times]
-    }
-  }
-  return $result
-}
-
 proc driver_of {pin} {
   set net [get_nets -of_objects [exact_pin $pin]]
   foreach driver [get_pins -of_objects $net -filter "direction==output"] {
@@ -115,7 +102,6 @@ foreach corner $corners {
 # arrival behind them is the extracted one
 extract_parasitics -ext_model_file $rules -for_timing
 read_built_constraints [file join [file dirname $::env(SDC_FILE)] shift.sdc]
-set before [pin_arrivals before]
 
 # Delay of one delay cell on a clock leg at each corner, read from the cells
 # that the tree stage put on the shift legs
@@ -138,72 +124,202 @@ foreach corner $corners {
   puts [format "delay cell %s: %.1f ps at the %s corner, mean of %d" $delay_cell [mean $samples] $corner [llength $samples]]
 }
 
-# Register arrival behind each pin, and the worst spread over the partitions
-# and corners for a plan of steps: the noc leg and the ring leg of the test
-# muxes, the ring trunk's north or south branch, the scan trunk's north and
-# south branches, and scan trunk delay cells removed. Each trunk branch feeds
-# two partitions. The ring branches carry ring_clk in every mode, and a step
-# there only evens the two halves of the die, which sat 40 ps apart on the
-# routed layout. A delay cell ahead of one scan pin alone came out 70 ps
-# slower than its branch, so there are no steps for single partitions.
+# Groups and legs
+# Per corner, the groups that must meet in shift are the top's noc and ring
+# registers and, in each partition, the registers behind its three pins (the
+# pin's arrival plus the partition's latency behind it). A lead of the lane
+# registers was tried for the top's lane inputs: at 110 ps (SS) it broke the
+# hold of the RX FIFO's entries into the top's registers, since the FIFO has
+# no head register, and the hold buffers there cost 316 ps of noc_clk setup.
+# Each leg is a count of delay cells:
+#   noc, ring       scan inputs of the two test muxes
+#   top_noc         ahead of the top's own noc_clk tree, every mode
+#   noc_BRANCH      noc trunk branch, every mode
+#   ring_BRANCH     ring trunk branch, every mode
+#   scan_BRANCH     scan trunk branch
+#   removed         scan trunk delay cells taken out
+# Each trunk branch feeds two partitions. A delay cell ahead of one scan pin
+# alone came out 70 ps slower than its branch, so there are no legs for
+# single partitions.
 set branches {north {u_port0 u_port1} south {u_port2 u_port3}}
-set trunk_delays [lsort [lmap cell [get_cells -quiet scan_clk_trunk_delay*] {get_full_name $cell}]]
 proc branch_of {port} {
   return [expr {$port in [dict get $::branches north] ? "north" : "south"}]
 }
 
-proc spread_of {plan {arrivals ""}} {
-  if {$arrivals eq ""} {
-    set arrivals $::before
-  }
-  set worst 0.0
-  foreach corner $::corners {
-    set unit [dict get $::step $corner]
-    foreach port $::ports {
-      lassign [dict get $arrivals $corner $port] noc_pin ring_pin scan_pin
-      set branch [branch_of $port]
-      set noc [expr {[dict get $plan noc] * $unit}]
-      set ring [expr {([dict get $plan ring] + [dict get $plan ring_$branch]) * $unit}]
-      set scan [expr {([dict get $plan scan_$branch] - [dict get $plan removed]) * $unit}]
-      set times [list \
-        [expr {$noc_pin + [dict get $::latency $corner noc_clk] + $noc}] \
-        [expr {$ring_pin + [dict get $::latency $corner ring_clk] + $ring}] \
-        [expr {$scan_pin + [dict get $::latency $corner scan_clk] + $scan}]]
-      set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [tree_sinks $net] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  return $worst
+  return $pins
 }
 
-set none [dict create noc 0 ring 0 ring_north 0 ring_south 0 scan_north 0 scan_south 0 removed 0]
-set plan $none
-set best_spread [spread_of $none]
-set best_cells 0
-for {set removed 0} {$removed <= [llength $trunk_delays]} {incr removed} {
-  for {set noc 0} {$noc <= 6} {incr noc} {
-    for {set ring 0} {$ring <= 6} {incr ring} {
-      for {set ring_offset -3} {$ring_offset <= 3} {incr ring_offset} {
-        for {set north 0} {$north <= 8} {incr north} {
-          for {set south 0} {$south <= 8} {incr south} {
-            set trial [dict create noc $noc ring $ring ring_north [expr {max(0, $ring_offset)}] \
-              ring_south [expr {max(0, -$ring_offset)}] scan_north $north scan_south $south removed $removed]
-            set spread [spread_of $trial]
-            set cells [expr {$noc + $ring + abs($ring_offset) + $north + $south}]
-            if {$spread < $best_spread - 1.0 || ($spread < $best_spread + 1.0 && $cells < $best_cells)} {
-              set plan $trial
-              set best_spread $spread
-              set best_cells $cells
-            }
-          }
-        }
+# Mean shift arrival over every fourth register of a list
+proc mean_midpoint {pins corner} {
+  set times {}
+  for {set index 0} {$index < [llength $pins]} {incr index 4} {
+    lappend times [midpoint [lindex $pins $index] $corner]
+  }
+  return [mean $times]
+}
+
+# Register arrivals of every group at each corner
+proc group_arrivals {label} {
+  set result [dict create]
+  set noc_registers [register_pins [[[[ord::get_db_block] findInst u_noc_clock_mux.u_mux] findITerm Y] getNet]]
+  set ring_registers [register_pins [[[[ord::get_db_block] findInst u_ring_clock_mux.u_mux] findITerm Y] getNet]]
+  foreach corner $::corners {
+    dict set result $corner top_noc [mean_midpoint $noc_registers $corner]
+    dict set result $corner top_ring [mean_midpoint $ring_registers $corner]
+    foreach port $::ports {
+      foreach pin $::clock_pins {
+        dict set result $corner $port/$pin [expr {[midpoint $port/$pin $corner] + [dict get $::latency $corner $pin]}]
       }
     }
   }
+  puts [format "%-8s %-6s %-8s %9s %9s %9s" $label corner group noc_clk ring_clk scan_clk]
+  foreach corner $::corners {
+    puts [format "%-8s %-6s %-8s %9.1f %9.1f" "" $corner top [dict get $result $corner top_noc] [dict get $result $corner top_ring]]
+    foreach port $::ports {
+      puts [format "%-8s %-6s %-8s %9.1f %9.1f %9.1f" "" $corner $port {*}[lmap pin $::clock_pins {dict get $result $corner $port/$pin}]]
+    }
+  }
+  return $result
 }
-set removed [lrange $trunk_delays 0 [expr {[dict get $plan removed] - 1}]]
-set spread_before [spread_of $none]
-puts [format "register spread over partitions and corners: %.1f ps now, %.1f ps planned" $spread_before $best_spread]
-puts "plan: $plan"
+
+# Shift of every group under a plan at one corner, in the order top noc, top
+# ring, and noc, ring and lane for each partition, before the gains
+proc plan_shifts {plan corner} {
+  set unit [dict get $::step $corner]
+  set noc [dict get $plan noc]
+  set ring [dict get $plan ring]
+  set shifts [list [list top_noc [expr {($noc + [dict get $plan top_noc]) * $unit}]] \
+    [list top_ring [expr {$ring * $unit}]]]
+  foreach port $::ports {
+    set branch [branch_of $port]
+    lappend shifts \
+      [list noc [expr {($noc + [dict get $plan noc_$branch]) * $unit}]] \
+      [list ring [expr {($ring + [dict get $plan ring_$branch]) * $unit}]] \
+      [list scan [expr {([dict get $plan scan_$branch] - [dict get $plan removed]) * $unit}]]
+  }
+  return $shifts
+}
+
+proc group_times {arrivals corner} {
+  set times [list [dict get $arrivals $corner top_noc] [dict get $arrivals $corner top_ring]]
+  foreach port $::ports {
+    foreach pin $::clock_pins {
+      lappend times [dict get $arrivals $corner $port/$pin]
+    }
+  }
+  return $times
+}
+
+# Arrivals of every group under a plan, each shift scaled by the gain that
+# the last round measured for its kind of group
+set gain [dict create]
+foreach corner $corners {
+  foreach kind {top_noc top_ring noc ring scan} {
+    dict set gain $corner $kind 1.0
+  }
+}
+proc planned {arrivals plan corner} {
+  set times {}
+  foreach time [group_times $arrivals $corner] shift [plan_shifts $plan $corner] {
+    lassign $shift kind value
+    lappend times [expr {$time + [dict get $::gain $corner $kind] * $value}]
+  }
+  return $times
+}
+
+# Gains from what a round gave against what its plan predicted. A cell that
+# leaves or joins a BUFx24 trunk moved the registers behind it about 1.4
+# units.
+proc measure_gains {before after plan} {
+  foreach corner $::corners {
+    set measured [dict create]
+    set predicted [dict create]
+    foreach old [group_times $before $corner] new [group_times $after $corner] shift [plan_shifts $plan $corner] {
+      lassign $shift kind value
+      if {abs($value) < 5.0} {
+        continue
+      }
+      if {![dict exists $predicted $kind]} {
+        dict set measured $kind 0.0
+        dict set predicted $kind 0.0
+      }
+      dict set measured $kind [expr {[dict get $measured $kind] + $new - $old}]
+      dict set predicted $kind [expr {[dict get $predicted $kind] + $value}]
+    }
+    dict for {kind value} $predicted {
+      set ratio [expr {[dict get $measured $kind] / $value}]
+      dict set ::gain $corner $kind [expr {min(2.0, max(0.5, $ratio))}]
+      puts [format "gain of %s legs at the %s corner: %.2f" $kind $corner [dict get $::gain $corner $kind]]
+    }
+  }
+}
+
+# Worst spread over the corners, and the mean distance from each corner's
+# mean, which lets a search move one group at a time
+proc spread_of {arrivals plan} {
+  set worst 0.0
+  set distance 0.0
+  foreach corner $::corners {
+    set times [planned $arrivals $plan $corner]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+    set middle [mean $times]
+    foreach time $times {
+      set distance [expr {$distance + abs($time - $middle) / [llength $times] / [llength $::corners]}]
+    }
+  }
+  return [list $worst $distance]
+}
+
+proc cells_of {plan} {
+  set cells 0
+  dict for {leg count} $plan {
+    if {$leg ne "removed"} {
+      incr cells $count
+    }
+  }
+  return $cells
+}
+
+# A descent one cell at a time on the worst spread, with the mean distance
+# and half a picosecond a cell as tie-breakers
+set limits {noc 6 ring 6 top_noc 4 noc_north 4 noc_south 4 ring_north 4 ring_south 4 scan_north 8 scan_south 8 removed 0}
+proc plan_legs {arrivals removable} {
+  dict set ::limits removed $removable
+  set plan [dict map {leg limit} $::limits {string cat 0}]
+  set score_of {{arrivals plan} {
+    lassign [spread_of $arrivals $plan] worst distance
+    expr {$worst + 0.2 * $distance + 0.5 * [cells_of $plan]}
+  }}
+  set score [apply $score_of $arrivals $plan]
+  while {1} {
+    set best ""
+    dict for {leg limit} $::limits {
+      foreach change {1 -1} {
+        set count [expr {[dict get $plan $leg] + $change}]
+        if {$count < 0 || $count > $limit} {
+          continue
+        }
+        set trial [dict replace $plan $leg $count]
+        set trial_score [apply $score_of $arrivals $trial]
+        if {$trial_score < $score - 0.01} {
+          set score $trial_score
+          set best $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      return $plan
+    }
+    set plan $best
+  }
+}
 
 # Early leaves of the noc_clk tree
 # The tree builder leaves a few leaves of the top's own noc_clk registers
@@ -266,16 +382,7 @@ dict for {leaf times} $leaves {
 puts [format "noc_clk tree: %d sinks, skew %.1f ps; %d of %d leaves start more than %s ps ahead" \
   [llength $noc_times] $noc_skew [llength $early_leaves] [dict size $leaves] $::env(TREE_SKEW_TARGET)]
 
-global_route -start_incremental
-
 set block [ord::get_db_block]
-set touched {}
-if {[llength $removed] > 0} {
-  foreach name $removed {
-    lappend touched [get_full_name [get_nets -of_objects [get_pins $name/A]]]
-  }
-  remove_buffers {*}$removed
-}
 
 proc pin_xy {name} {
   set iterm [[ord::get_db_block] findITerm $name]
@@ -285,54 +392,122 @@ proc pin_xy {name} {
 
 # Each new cell goes ahead of the last one on its leg, a few microns back
 # along the way the clock comes.
-proc add_chain {pin count label} {
+proc add_chain {pins count label} {
   for {set index 0} {$index < $count} {incr index} {
-    lassign [pin_xy $pin] x y
-    insert_buffer -load_pins [list $pin] -buffer_cell $::delay_cell -location [list [expr {$x - 2.0}] $y] \
-      -buffer_name ${label}_eco -net_name ${label}_eco
-    set pin [driver_input $pin]
+    lassign [pin_xy [lindex $pins 0]] x y
+    insert_buffer -load_pins $pins -buffer_cell $::delay_cell -location [list [expr {$x - 2.0}] $y] \
+      -buffer_name ${label}_eco -net_name ${label}_eco -load_pins_on_diff_nets
+    set pins [list [driver_input [lindex $pins 0]]]
   }
-  return $pin
 }
 
-foreach leaf $early_leaves {
-  set inst [$block findInst $leaf]
-  set clock_input [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
-  add_chain $leaf/$clock_input 1 noc_leaf
+# The input on the noc test mux's output net that leads to a pin, and the
+# other inputs there, which start the top's own noc_clk tree
+set noc_net_name [get_full_name [get_nets -of_objects [exact_pin u_noc_clock_mux.u_mux/Y]]]
+proc leg_input {pin} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set input [driver_input $pin]
+    if {[get_full_name [get_nets -of_objects [exact_pin $input]]] eq $::noc_net_name} {
+      return $input
+    }
+    set pin $input
+  }
+  error "no way from $pin back to the noc_clk test mux"
 }
-add_chain $noc_leg [dict get $plan noc] noc_scan_leg
-add_chain $ring_leg [dict get $plan ring] ring_scan_leg
-dict for {branch branch_ports} $branches {
-  set first [lindex $branch_ports 0]
-  add_chain [driver_input $first/ring_clk] [dict get $plan ring_$branch] ring_trunk_$branch
-  add_chain [driver_input $first/scan_clk] [dict get $plan scan_$branch] scan_trunk_$branch
+proc top_noc_inputs {} {
+  set trunk [leg_input u_port0/noc_clk]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_nets $::noc_net_name] -filter "direction==input"] {
+    if {[get_full_name $pin] ne $trunk} {
+      lappend inputs [get_full_name $pin]
+    }
+  }
+  if {[llength $inputs] == 0} {
+    error "no tree of the top's own on the noc_clk test mux"
+  }
+  return $inputs
 }
 
 # Only the new cells move into legal sites.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+proc place_new_cells {} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
   }
-}
-foreach inst [$block getInsts] {
-  if {[string match *_eco* [$inst getName]]} {
+  foreach inst [$block getInsts] {
+    if {[string match *_eco* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
+
+# Two rounds: the second plans from what the first one's cells gave on the
+# extracted wires. Cells ahead of the BUFx24 trunk branches came out 39 ps
+# at SS instead of the 25.5 ps of a cell on a plain leg.
+set trunk_delays [lsort [lmap cell [get_cells -quiet scan_clk_trunk_delay*] {get_full_name $cell}]]
+set none [dict map {leg limit} $limits {string cat 0}]
+set arrivals [group_arrivals before]
+set first_arrivals $arrivals
+set rounds {}
+set violations 0
+for {set round 1} {$round <= 2} {incr round} {
+  set plan [plan_legs $arrivals [llength $trunk_delays]]
+  lassign [spread_of $arrivals $none] spread_now
+  lassign [spread_of $arrivals $plan] spread_planned
+  puts [format "round %d: spread %.1f ps now, %.1f ps planned, plan %s" $round $spread_now $spread_planned $plan]
+  if {[cells_of $plan] == 0 && [dict get $plan removed] == 0 && ($round > 1 || [llength $early_leaves] == 0)} {
+    lappend rounds [list $round $spread_now $spread_planned $plan]
+    break
+  }
+
+  global_route -start_incremental
+  set removed [lrange $trunk_delays 0 [expr {[dict get $plan removed] - 1}]]
+  set trunk_delays [lrange $trunk_delays [dict get $plan removed] end]
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  if {$round == 1} {
+    foreach leaf $early_leaves {
+      set inst [$block findInst $leaf]
+      set clock_input [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
+      add_chain [list $leaf/$clock_input] 1 noc_leaf
+    }
+  }
+  add_chain [top_noc_inputs] [dict get $plan top_noc] top_noc_tree
+  add_chain [list $noc_leg] [dict get $plan noc] noc_scan_leg
+  add_chain [list $ring_leg] [dict get $plan ring] ring_scan_leg
+  dict for {branch branch_ports} $branches {
+    set first [lindex $branch_ports 0]
+    add_chain [list [driver_input $first/noc_clk]] [dict get $plan noc_$branch] noc_trunk_$branch
+    add_chain [list [driver_input $first/ring_clk]] [dict get $plan ring_$branch] ring_trunk_$branch
+    add_chain [list [driver_input $first/scan_clk]] [dict get $plan scan_$branch] scan_trunk_$branch
+  }
+  place_new_cells
+
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/clock_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set violations [count_route_violations $report_dir/clock_eco_drc.rpt]
+  if {$violations > 0} {
+    break
+  }
+
+  extract_parasitics -ext_model_file $rules -for_timing
+  set previous $arrivals
+  set arrivals [group_arrivals "round $round"]
+  measure_gains $previous $arrivals $plan
+  lappend rounds [list $round $spread_now $spread_planned $plan [lindex [spread_of $arrivals $none] 0]]
 }
-check_placement -verbose
 
-global_route -end_incremental
-detailed_route -output_drc $report_dir/clock_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-extract_parasitics -ext_model_file $rules -for_timing
-set after [pin_arrivals after]
 set noc_times_after [lmap iterm [tree_sinks [$noc_root getNet]] {
   arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }]
@@ -340,25 +515,34 @@ set noc_skew_after [expr {[tcl::mathfunc::max {*}$noc_times_after] - [tcl::mathf
 
 set report [open $report_dir/clock_eco.rpt w]
 puts $report [format "delay cell %s, %.1f ps at SS, %.1f ps at FF" $delay_cell [dict get $step slow] [dict get $step fast]]
-puts $report [format "register spread in shift over partitions and corners: %.1f ps before, %.1f ps planned" $spread_before $best_spread]
-puts $report "plan in delay cells: $plan"
 puts $report [format "noc_clk tree of the top, %d sinks: skew %.1f ps before, %.1f ps after, %d leaves delayed" \
   [llength $noc_times] $noc_skew $noc_skew_after [llength $early_leaves]]
 puts $report ""
-puts $report [format "register spread in shift after the ECO: %.1f ps" [spread_of $none $after]]
+puts $report [format "%-6s %10s %10s %10s  %s" round "spread" planned reached "plan in delay cells"]
+foreach entry $rounds {
+  lassign $entry round spread_now spread_planned plan reached
+  if {$reached eq ""} {
+    set reached "-"
+  } else {
+    set reached [format %.1f $reached]
+  }
+  puts $report [format "%-6s %10.1f %10.1f %10s  %s" $round $spread_now $spread_planned $reached $plan]
+}
 puts $report ""
-puts $report [format "%-8s %-6s %-8s %9s %9s %9s %12s" stage corner partition noc_clk ring_clk scan_clk "spread, ps"]
-foreach {label times} [list before $before after $after] {
-  dict for {corner by_port} $times {
-    dict for {port values} $by_port {
-      set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-      puts $report [format "%-8s %-6s %-8s %9.1f %9.1f %9.1f %12.1f" $label $corner $port {*}$values $spread]
+puts $report "Shift arrival of each group in ps, the partitions' with their latency behind the pin"
+puts $report [format "%-8s %-6s %-8s %9s %9s %9s" stage corner group noc_clk ring_clk scan_clk]
+foreach {label times} [list before $first_arrivals after $arrivals] {
+  foreach corner $corners {
+    puts $report [format "%-8s %-6s %-8s %9.1f %9.1f" $label $corner top \
+      [dict get $times $corner top_noc] [dict get $times $corner top_ring]]
+    foreach port $ports {
+      puts $report [format "%-8s %-6s %-8s %9.1f %9.1f %9.1f" $label $corner $port \
+        {*}[lmap pin $clock_pins {dict get $times $corner $port/$pin}]]
     }
   }
 }
 close $report
 
-set violations [count_route_violations $report_dir/clock_eco_drc.rpt]
 save_checkpoint 14_eco
 if {$violations > 0} {
   error "$violations routing violations left after the clock ECO, see $report_dir/clock_eco_drc.rpt"
