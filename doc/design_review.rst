@@ -14,12 +14,14 @@ must show the fix. Every one of them has now run. In the release run
 here passes on the RTL, and so do the netlist simulations (scan shift through
 all 44 chains, 1,352 rate switches, both latencies), the sign-off checks of
 constraints, exceptions, crossings and clocks at both levels. CI's
-floorplan and scan checks pass on every landing. Two rows are not yet shown in full. For row 10,
-the top's sign-off still reads hold misses in shift at the lane inputs
-(-84.3 ps at SS to -128.9 ps at FF), and flat timing in shift misses hold by
-58.7 ps (SS) and 72.5 ps (FF) between a partition's clock trees. For row 18,
-flat timing passes in full and half at SS and FF and fails in shift as in
-row 10. Row 14's global route of the top left overflow only on edges with
+floorplan and scan checks pass on every landing. In the release, rows 10 and 18
+are not yet shown in full: the top's sign-off reads hold misses in shift at
+the lane inputs (-84.3 ps at SS to -128.9 ps at FF), and flat timing in
+shift misses hold by 58.7 ps (SS) and 72.5 ps (FF) between a partition's
+clock trees. On a scratch build of commit 6231201 both are met: the top's
+sign-off reads +32.2 ps (SS) and +2.1 ps (FF) of hold in shift, and flat
+timing passes in full, half and shift at SS and FF. That build has not run
+through ``make signoff`` from a clean clone. Row 14's global route of the top left overflow only on edges with
 free tracks, and the router finished with no violation.
 
 .. list-table:: Findings

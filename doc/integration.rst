@@ -170,8 +170,9 @@ phase relation to each other. Only one lane source per port needs to run,
 the one that CONTROL.rate selects.
 
 The trees as built, measured by flat timing across both levels and by the
-top's own clock check on the release layout (late arrival at the register
-clock pins, from the block's clock pin):
+top's own clock check on a scratch build of commit 6231201 (the latest
+register clock pin, midway between its early and late arrival, from the
+block's clock pin):
 
 .. list-table:: Clock insertion and skew as built
    :header-rows: 1
@@ -182,29 +183,30 @@ clock pins, from the block's clock pin):
      - Skew, SS / FF (ps)
    * - ``noc_clk``, full and half
      - top and partitions
-     - 532.8 / 314.3
-     - 52.8 / 45.2 across the levels, 61.9 / 55.3 over the top's own
+     - 523.2 / 308.2
+     - 53.4 / 42.2 across the levels, 68.4 / 55.7 over the top's own
    * - ``pN_lane_clk``, full
      - lane registers of port N
-     - 306.7 / 166.9
-     - 14.8 / 12.4
+     - 302.9 / 164.5
+     - 12.5 / 12.6
    * - ``pN_lane_clk``, half
      - lane registers of port N
-     - 307.6 / 167.8
-     - 14.8 / 12.4
+     - 305.1 / 166.0
+     - 12.5 / 12.6
    * - ``ring_clk``, full and half
-     - the top's ring registers
-     - 685.3 / 397.1
-     - 18.5 / 5.6
+     - top and partitions
+     - 620.8 / 372.9
+     - 33.1 / 18.2
    * - ``scan_clk``, shift
-     - the top's registers
-     - 838.3 / 507.0
-     - 61.9 / 55.3
+     - top and partitions
+     - 780.2 / 452.3
+     - 95.0 / 49.0
 
 The ring tree has no insertion limit, since the ring's ports have 2.5 ns of
-the 5 ns period outside. In shift the partitions' registers arrive up to
-about 60 ps after the mean of the top's at SS, which is the open hold item
-below.
+the 5 ns period outside. In shift, the top's clock ECO balances the mean
+arrival of the top's registers and of the registers behind each partition
+pin, within 20.5 ps at SS and FF. The skew in shift is larger inside the
+partitions, whose own repair keeps hold margin for it.
 
 ``noc_rst_n``, ``ring_rst_n`` and each ``pN_lane_rst_n`` are low active and
 may be driven asynchronously, in any order. Their minimum lengths are given
@@ -241,20 +243,18 @@ them:
 
 The lane registers sit inside the partitions, about 300 ps behind the lane
 clock pins at SS. Timed from the views, the top counts the lane budgets from
-the clock pin instead, and the views' hold arcs then read -183 ps (SS) to
--115 ps (FF) at the lane inputs in full and half. Flat timing, which sees the
-lane registers, meets hold there (worst hold of the whole design +35.3 ps SS,
-+9.9 ps FF). Chip-level timing of the lane interface should therefore use
-the flat netlists and parasitics of both levels, or take the lane budgets
+the clock pin instead, and the views' hold arcs then read -131.5 ps (SS) to
+-85.5 ps (FF) at the lane inputs in full and half. Flat timing, which sees
+the lane registers, meets hold there (worst hold of the whole design +32.5 ps
+SS, +10.0 ps FF). Chip-level timing of the lane interface should therefore
+use the flat netlists and parasitics of both levels, or take the lane budgets
 from the mean arrival at the partitions' lane registers.
 
-One item is open in the release. In shift, hold between a partition's clock
-trees and at the lane inputs misses by up to 58.7 ps (SS) and 72.5 ps (FF)
-in flat timing, and by up to 128.9 ps at the lane inputs in the top's
-sign-off. Shift runs at 100 MHz from the tester, so the misses are hold
-checks of the D pins of scan flops that shift does not take, and of the
-functional paths that a capture pulse would use. A tester should not rely
-on capture across a partition's clock trees until this is closed.
+In shift, hold across the levels is met in flat timing (+24.5 ps SS, +1.7 ps
+FF) and in the top's own sign-off (+32.2 ps SS, +2.1 ps FF) on the scratch
+build of 6231201. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
+(SS) and 72.5 ps (FF) in flat timing. A tester should not rely on capture
+across a partition's clock trees on a layout of release 1.0.
 
 Register ring
 -------------

@@ -1017,21 +1017,32 @@ In shift, scan_clk reaches each partition three ways: through the noc_clk
 test mux and trunk, through the ring_clk test mux and trunk, and through the
 scan trunk to the ``scan_clk`` pin, which feeds the lane tree. The three
 pins sit side by side in the middle of the partition's west edge, so the
-three trunks take the same way and scale alike from SS to FF. The partition
-is signed off with all three pins on one edge, so the top must deliver them
-together. The scan trunk starts from the net of the noc_clk test mux's scan
+three trunks take the same way and scale alike from SS to FF. The
+partition's own sign-off times the three pins as one clock at one time. The
+scan trunk starts from the net of the noc_clk test mux's scan
 leg, so the three ways share the path from the ``scan_clk`` port to the
 muxes and a path between two of a partition's trees counts the 5% OCV only
 behind that point. The clock tree stage balances the legs on placement
 estimates, which missed the routed arrivals by up to 130 ps, so the ECO stage
-on the routed layout measures the pins on extracted wires at SS and FF, adds
-the partition's own latency behind each pin at that corner (which the
-partition's flow writes beside its timing views), and moves delay cells on
-the shift-only legs (the test muxes' scan inputs and the scan trunk's
-branches) and on the ring trunk's branches until the registers behind the
-three pins meet at both corners. The same stage adds a delay cell ahead of
-each noc_clk leaf that starts more than 70 ps before the top's latest
-register or SRAM clock pin.
+on the routed layout measures them again on extracted wires at SS and FF.
+It takes the mean arrival of the top's own noc and ring registers, and for
+each partition each pin's arrival plus the partition's own latency behind
+that pin at that corner (which the partition's flow writes beside its
+timing views). It then moves delay cells on the shift-only legs (the test
+muxes' scan inputs, the scan trunk's branches and delay cells), ahead of the
+top's own noc_clk tree and on the noc and ring trunks' branches, until all
+of these groups meet at both corners. It does so in two rounds, the second
+planned from the effect that the first round's cells had on the extracted
+wires. The same stage adds a delay cell ahead of each noc_clk leaf that
+starts more than 70 ps before the top's latest register or SRAM clock pin.
+A leaf takes at most two SRAM clock pins.
+
+The registers behind a partition's three pins are only balanced as groups,
+so the top delivers the pins at different times, and its trunks add 5% OCV
+to every path between two of them. The partition's shift repair therefore
+keeps extra hold margin on the paths between its trees, by direction, and
+pads its lane inputs as if they came 25 ps early. These margins live in the
+flow's repair only, and the sign-off constraints are unchanged.
 
 Each lane_clk tree starts at its partition's east edge. The lane clock pins
 go through the test muxes into the switch, and the tree is built from the

@@ -174,6 +174,36 @@ row.
      - not recorded
      - 0
      - 12,637
+   * - `closure_round3`_ (lane lead, scratch)
+     - ncb_top
+     - flow of 6231201 with a lane lead in the clock ECO
+     - flat timing
+     - -316.3 (noc_clk, full, flat)
+     - -13,125.3 (flat)
+     - shift -34.5 SS, -12.6 FF (flat, lane outputs)
+     - not recorded
+     - 0
+     - not recorded
+   * - `closure_round3`_ (scratch)
+     - ncb_port
+     - 6231201
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +14.6 (SS)
+     - 0
+     - +6.3
+     - not recorded
+     - 0
+     - 5,615
+   * - `closure_round3`_ (scratch)
+     - ncb_top
+     - 6231201
+     - sign-off (26 checks pass; slack open on the full and half lane-input rows)
+     - +22.0 (sign-off); +17.9 (flat)
+     - 0
+     - full and half lane inputs -131.5 (tool: rows; flat +10.0 FF); shift +32.2 SS, +2.1 FF; flat shift +24.5 SS, +1.7 FF
+     - not recorded
+     - 0
+     - 12,658
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
@@ -184,3 +214,4 @@ row.
 .. _top_signoff: top_signoff.rst
 .. _closure_round1: closure_round1.rst
 .. _closure_round2: closure_round2.rst
+.. _closure_round3: closure_round3.rst

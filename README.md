@@ -22,29 +22,26 @@ Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** Release 1.0 is commit 316b7a3, and `make signoff` from a
-clean clone of it gives SIGNOFF PASS for `ncb_port` and SIGNOFF FAIL for
-`ncb_top`, with hold in shift mode across the levels still open (see
-Release 1.0 below). Every figure in the table comes from that run unless
-the row says otherwise. It rebuilt both layouts byte for byte as the first
-closure round did, so `runs/closure_round1.rst` and `runs/closure_round2.rst`
-describe the same layout.
+**Not signed off.** Release 1.0 is commit 316b7a3 (see Release 1.0 below).
+On `main`, commit 6231201 closes hold in shift across the levels: in a
+scratch build of it on the flow's four threads, `ncb_port` gives SIGNOFF
+PASS, flat timing passes in full, half and shift at SS and FF, and the top's
+sign-off fails only on pending rows that nothing failed under any more
+(removed since), on a `levels` check that ran while the partition's run was
+repeated (passed when run again alone), and on recorded figures that moved
+(renewed). The top's `slack` is then open only on the full and half
+lane-input rows, which are "tool:" rows. That build has not been through a
+whole `make signoff` from a clean clone, and the routed-delay rate-switch
+bench fails its own steady-rate check at FF (listed). The record is
+`runs/closure_round3.rst`.
 
-Since the release, `main` also carries a change of the shift clocking
-(commit db58e7b): the partition's `ring_clk` and `scan_clk` pins beside
-`noc_clk`, and a clock ECO that balances the registers behind the three pins
-at SS and FF. In a scratch build of that flow the partition gives SIGNOFF
-PASS and flat timing in shift improves from -58.7 / -72.5 ps to -47.4 /
--30.0 ps (SS / FF). The top's own sign-off of that build reads the shift
-hold at the lane inputs as -14.6 / -49.3 ps (from -84.3 / -128.9 ps), but it
-fails `clocks` on a slew of 90.6 ps against 60 ps at two clock pins, where
-two register files were hung on one small leaf. That build has not been
-through a whole `make signoff`, and `signoff/pending` lists the slew.
+The table gives the figures of that scratch build of 6231201 unless a row
+names another run.
 
-| Target | Specification | Measured (release run, 316b7a3) | Where from | State |
+| Target | Specification | Measured (scratch build of 6231201) | Where from | State |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; `slack` open on the listed hold rows; `record` failed on the exception figures that the crossing fix moved (renewed since with `--only exceptions --record`) | `make signoff` | open, listed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL as run: 26 checks pass; `slack` open on the six full and half lane-input rows (tool:), the rest failed on stale pending rows, the order of the runs and moved figures (see above) | sign-off | open, listed |
 | Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s (three VCs 94.9) | bench `workload`, both sign-off runs | met |
 | Credit return, full / half | 25 / 45 ns | 15.25 / 24.75 ns on RTL and routed netlist | bench latency runs; `make latency-netlist` | met |
 | Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 48.0 ns on RTL and routed netlist | same runs | met |
@@ -54,21 +51,22 @@ through a whole `make signoff`, and `signoff/pending` lists the slew.
 | Die at 52% | 4.5 to 1 | partition 63.936 x 139.320 um (8,907.6 um2), top 137.268 x 599.400 um (82,278.4 um2, 4.37 to 1) | floorplan; die-area goals 8,910 / 82,300 um2 | met |
 | Starting utilization | 52% | 52.0% both levels | `make own-checks` | met |
 | Channels between partitions | at most 12 um | 11.976 um | `make own-checks` | met |
-| Setup, all modes and corners | 0 ps | partition +11.3 ps (SS); top +24.3 ps | sign-off slack | met |
-| Hold, all modes and corners | 0 ps | partition +2.4 ps (FF); top: lane inputs -182.8 ps in full (views, a "tool:" row, flat +9.9 ps FF) and -128.9 ps in shift (FF, flat fails too) | sign-off slack; `make flat-timing` | open, listed |
-| Flat timing across the levels | no miss | full and half pass; shift fails hold, -58.7 ps (SS), -72.5 ps (FF) | `make flat-timing` | open, listed |
-| lane_clk insertion through the mux | at most 420 ps | 307.6 ps (SS, flat) | `make flat-timing` | met |
-| noc_clk insertion | at most 600 ps | 532.8 ps (SS, flat) | `make flat-timing` | met |
-| Skew | 80 ps per domain, 100 ps noc_clk across levels | lane 14.8 ps, noc across levels 52.8 ps, noc over the top alone 61.9 ps | `make flat-timing`, `make own-checks` | met |
-| Static IR drop | 1.0% partition, 2.0% top | 0.16% partition; top 1.34% VDD, 1.29% VSS | sign-off ir | met |
+| Setup, all modes and corners | 0 ps | partition +14.6 ps (SS); top +22.0 ps; flat +17.9 ps | sign-off slack; `make flat-timing` | met |
+| Hold, all modes and corners | 0 ps | partition +6.3 ps; top shift +2.1 ps (FF); top lane inputs in full and half -131.5 ps (views, "tool:" rows; flat +10.0 ps FF) | sign-off slack; `make flat-timing` | open, listed as tool: |
+| Flat timing across the levels | no miss | every mode and corner passes; shift hold +24.5 ps (SS), +1.7 ps (FF) | `make flat-timing` | met |
+| lane_clk insertion through the mux | at most 420 ps | 305.1 ps (SS, flat) | `make flat-timing` | met |
+| noc_clk insertion | at most 600 ps | 523.2 ps (SS, flat) | `make flat-timing` | met |
+| Skew | 80 ps per domain, 100 ps noc_clk across levels | lane 12.6 ps, noc across levels 53.4 ps, noc over the top alone 68.4 ps | `make flat-timing`, `make own-checks` | met |
+| Clock slew at TT | at most 60 ps | passes (at most two SRAM clock pins per leaf) | sign-off clocks | met |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.16% VDD, 0.17% VSS; top 1.34% VDD, 1.29% VSS | sign-off ir | met |
 | SLVT share | at most 32% | 0% | `make own-checks` | met |
 | DRC, LVS, routing | clean | partition 0, pass, 0; top DRC pass, LVS pass, 0 router violations | sign-off | met |
 | Port buffers | a buffer at each switching port | 2,052 lane buffers in the edge space; sign-off electrical passes | sign-off electrical | met |
-| Rate switches on the netlist | no lane_clk phase under 1 ns | zero delay: 1,352 of 1,352, shortest 1.000 ns; routed delays of the partition at SS / FF: 338 of 338, shortest 0.986 / 0.996 ns at the switch output, against 1 ns less the steady-state duty distortion at that probe | `make rate-switch-top`; `make rate-switch-port-sdf` on the same layout after the release | met |
+| Rate switches on the netlist | no lane_clk phase under 1 ns | zero delay: 1,352 of 1,352, shortest 1.000 ns; routed delays of the partition: SS 338 of 338; FF 171 of 338 pass, 167 fail the bench's steady-rate check at half rate (shortest phase 0.999 ns, within 1 ns less the measured distortion) | `make rate-switch-top`; `make rate-switch-port-sdf` | FF listed |
 | Scan shift | every chain | 44 chains bit-exact (8 in the partition alone) | `make scan-shift-top`, `make scan-shift-port` | met |
 | Known outputs after reset | no X | 6,136 samples of 15 outputs | `make reset-known` | met |
-| Protocol models | no error | all five runs pass; the old armed flag fails as expected | `make model` | met |
-| Hand-off views read back | each view | 98 of 98 findings pass | `make handoff-check` on the release layout, after the release | met |
+| Protocol models | no error | all five runs pass | `make model` | met |
+| Hand-off views read back | each view | 98 of 98 findings pass (release layout of 316b7a3; not repeated on 6231201) | `make handoff-check` | met on the release |
 
 ## Release 1.0
 
@@ -83,7 +81,7 @@ one piece (`runs/closure_round2.rst`) and gave:
 - The project's own parts: own checks, scan shift, reset, rate switches,
   latencies and models pass; flat timing fails in shift.
 
-Open rows (`signoff/pending`), with their figures from that run:
+The release's open rows, with their figures from that run (on `main`, `signoff/pending` now lists only the full and half lane-input rows and the routed-delay rate switches at FF):
 
 | Row | Figure | Reason |
 |---|---|---|
