@@ -205,8 +205,11 @@ at FF) and the clock slew passes. ``levels`` failed because the partition's run 
 top's run had started (its GDS carries a write date, so the first run's
 checksum no longer matched); ``signoff run --only levels`` afterwards
 passed. The recorded figures were renewed with ``--only slack,power
---record``. The workload power fell from 272.6 to 225.3 mW at TT, with
-7,375 fewer annotated pins; the cause was not looked into.
+--record`` (hold -131.5 ps, setup +22.0 ps, power 273.5 mW), which left
+``slack`` open on the six lane-input rows alone. The two runs read the
+workload power of the same layout as 225.3 mW (the whole run, beside the
+partition's run) and 273.5 mW (the recording run, alone), each over 290,587
+annotated pins; the cause of the difference was not looked into.
 
 What is left in ``slack`` are the lane-input rows of full and half mode. They
 stay "tool:" rows, since both reports show them true::

@@ -31,11 +31,11 @@ ncb_top,core_area_um2,80691.9
 ncb_top,die_area_um2,82278.4
 ncb_top,excepted_endpoints,11912
 ncb_top,exceptions,24
-ncb_top,hold_slack_ns,-0.183306
+ncb_top,hold_slack_ns,-0.131506
 ncb_top,max_delays_ns,22
 ncb_top,period_ns,1
-ncb_top,power_mw,272.562
-ncb_top,setup_slack_ns,0.024329
+ncb_top,power_mw,273.501
+ncb_top,setup_slack_ns,0.02203
 ncb_top,synth_cells,41985
 ncb_top,timed_endpoints,122101
 ncb_top,wire_length_um,768909
