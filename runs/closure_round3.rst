@@ -227,5 +227,8 @@ output, within the limit of 1 ns less that distortion. The bench should
 measure the steady distortion of each rate. The miss is listed and the bench
 is unchanged.
 
+``make handoff`` on the same build then wrote every view of both levels in
+6 min 40 s, and its read-back passed 98 of 98 findings.
+
 Not done in this round: ``make signoff`` from a clean clone of 6231201, and
 a whole top run after the pending rows were removed.

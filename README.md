@@ -66,7 +66,7 @@ names another run.
 | Scan shift | every chain | 44 chains bit-exact (8 in the partition alone) | `make scan-shift-top`, `make scan-shift-port` | met |
 | Known outputs after reset | no X | 6,136 samples of 15 outputs | `make reset-known` | met |
 | Protocol models | no error | all five runs pass | `make model` | met |
-| Hand-off views read back | each view | 98 of 98 findings pass (release layout of 316b7a3; not repeated on 6231201) | `make handoff-check` | met on the release |
+| Hand-off views read back | each view | 98 of 98 findings pass (also on the release layout of 316b7a3) | `make handoff`, which runs `make handoff-check` | met |
 
 ## Release 1.0
 
