@@ -202,8 +202,8 @@ The shift hold rows and the slew row were removed, since shift hold now
 passes at every corner (+32.2 ps SS, +19.3 ps TT, +2.1 ps FF, worst at a
 scan flop's SI pin of the top at SS and TT and at ``p2_lane_rx_data[188]``
 at FF) and the clock slew passes. ``levels`` failed because the partition's run was repeated while the
-top's run had started (its GDS carries a write date, so the first run's
-checksum no longer matched); ``signoff run --only levels`` afterwards
+top's run had started (the rebuilt GDS of an identical DEF had a new
+checksum, so the first run no longer matched it); ``signoff run --only levels`` afterwards
 passed. The recorded figures were renewed with ``--only slack,power
 --record`` (hold -131.5 ps, setup +22.0 ps, power 273.5 mW), which left
 ``slack`` open on the six lane-input rows alone. The two runs read the
