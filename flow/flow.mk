@@ -33,7 +33,9 @@ $(B) $(REPORT_DIR) $(LOG_DIR):
 # inputs changed in content, whatever the file dates say.
 values = $(foreach name,$(1),$(name)=$($(name)))
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/scripts/$(1).tcl)
-COMMON_INPUTS := $(CONSTRAINT_FILES) flow/scripts/load.tcl
+# Every stage reads the partition's slow view, and the database does not hold
+# it, so its content goes into every stage's hash.
+COMMON_INPUTS := $(CONSTRAINT_FILES) flow/scripts/load.tcl $(BLOCK_LIB_FILES)
 
 # synthesis
 SYNTH_VARS := DESIGN_NAME SDC_FILE SDC_HELPER_DIRS RTL_FILES RTL_INCLUDE_DIRS RTL_PARAMETERS RTL_BLACKBOXES \
