@@ -88,7 +88,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -147,7 +147,8 @@
       "+test=rate +seed=7",
       "+test=registers +seed=8 +verilator+rand+reset+2",
       "+test=resets +seed=9 +verilator+rand+reset+2",
-      "+test=errors +seed=10"
+      "+test=errors +seed=10",
+      "+test=scan_clock +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

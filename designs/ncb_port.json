@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -103,7 +103,8 @@
       "+test=slip +seed=5",
       "+test=resets +seed=6",
       "+test=rate +seed=7",
-      "+test=registers +seed=8 +verilator+rand+reset+2"
+      "+test=registers +seed=8 +verilator+rand+reset+2",
+      "+test=scan_clock +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,14 @@ sdc = ["constraints/ncb_port/half.sdc"]
 name = "shift"
 sdc = ["constraints/ncb_port/shift.sdc"]
 
+# Two bridges linked port by port, each with its own resets, on the top's RTL
+# as the main bench: a NoC reset of one end alone reaches the partition's
+# restart handling only here
+[[extra_bench]]
+top = "ncb_pair_tb"
+files = ["rtl/macro_models/fakeram_256x128.v", "rtl/macro_models/fakeregfile_128x64.v", "rtl/sram/sram_sp_256x128.sv", "rtl/sram/sram_tp_128x64.sv", "rtl/top/top_registers.sv", "rtl/top/noc_ingress.sv", "rtl/top/noc_credit.sv", "rtl/top/retry_exec.sv", "rtl/top/replay_write_queue.sv", "rtl/top/replay_buffer.sv", "rtl/top/link_packer.sv", "rtl/top/rx_buffer.sv", "rtl/top/noc_egress.sv", "rtl/top/port_engine.sv", "rtl/top/ncb_top.sv", "model/ncb_model_pkg.sv", "tb/pair/ncb_pair_pkg.sv", "tb/pair/ncb_pair_agent.sv", "tb/pair/ncb_pair_channel.sv", "tb/pair/ncb_pair_tb.sv"]
+plusargs = ["+test=reset_a +seed=1", "+test=reset_a_half +seed=2", "+test=second_reset_before_header +seed=3", "+test=restart_answered_earlier +seed=4", "+test=both_ends +seed=5 +verilator+rand+reset+2"]
+
 # Port budgets of the partition, derived in its constraints from the top's
 # paths across the boundary
 [[timing.port]]
