@@ -26,16 +26,16 @@ ncb_top,bench_payload_gbps,96
 ncb_top,bench_replay_latency_full_ns,28
 ncb_top,bench_replay_latency_half_ns,48
 ncb_top,bench_three_vc_payload_gbps,94.933
-ncb_top,cell_area_um2,12866.4
+ncb_top,cell_area_um2,12604.9
 ncb_top,core_area_um2,80691.9
 ncb_top,die_area_um2,82278.4
 ncb_top,excepted_endpoints,11912
 ncb_top,exceptions,24
-ncb_top,hold_slack_ns,-0.131506
+ncb_top,hold_slack_ns,-0.131504
 ncb_top,max_delays_ns,22
 ncb_top,period_ns,1
-ncb_top,power_mw,273.501
-ncb_top,setup_slack_ns,0.02203
+ncb_top,power_mw,273.49
+ncb_top,setup_slack_ns,0.033343
 ncb_top,synth_cells,41985
 ncb_top,timed_endpoints,122101
-ncb_top,wire_length_um,768909
+ncb_top,wire_length_um,775414
