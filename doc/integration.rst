@@ -170,7 +170,7 @@ phase relation to each other. Only one lane source per port needs to run,
 the one that CONTROL.rate selects.
 
 The trees as built, measured by flat timing across both levels and by the
-top's own clock check on a scratch build of commit 6231201 (the latest
+top's own clock check in ``make signoff`` on a clean clone of commit 0746ef2 (the latest
 register clock pin, midway between its early and late arrival, from the
 block's clock pin):
 
@@ -183,8 +183,8 @@ block's clock pin):
      - Skew, SS / FF (ps)
    * - ``noc_clk``, full and half
      - top and partitions
-     - 523.2 / 308.2
-     - 53.4 / 42.2 across the levels, 68.4 / 55.7 over the top's own
+     - 517.0 / 306.8
+     - 48.4 / 45.5 across the levels, 67.8 / 59.5 over the top's own
    * - ``pN_lane_clk``, full
      - lane registers of port N
      - 302.9 / 164.5
@@ -195,17 +195,17 @@ block's clock pin):
      - 12.5 / 12.6
    * - ``ring_clk``, full and half
      - top and partitions
-     - 620.8 / 372.9
-     - 33.1 / 18.2
+     - 608.2 / 362.6
+     - 27.1 / 21.2
    * - ``scan_clk``, shift
      - top and partitions
-     - 780.2 / 452.3
-     - 95.0 / 49.0
+     - 826.8 / 464.2
+     - 127.8 / 60.4
 
 The ring tree has no insertion limit, since the ring's ports have 2.5 ns of
 the 5 ns period outside. In shift, the top's clock ECO balances the mean
 arrival of the top's registers and of the registers behind each partition
-pin, within 20.5 ps at SS and FF. The skew in shift is larger inside the
+pin, within 36.1 ps at SS and 14.6 ps at FF. The skew in shift is larger inside the
 partitions, whose own repair keeps hold margin for it.
 
 ``noc_rst_n``, ``ring_rst_n`` and each ``pN_lane_rst_n`` are low active and
@@ -245,14 +245,14 @@ The lane registers sit inside the partitions, about 300 ps behind the lane
 clock pins at SS. Timed from the views, the top counts the lane budgets from
 the clock pin instead, and the views' hold arcs then read -131.5 ps (SS) to
 -85.5 ps (FF) at the lane inputs in full and half. Flat timing, which sees
-the lane registers, meets hold there (worst hold of the whole design +32.5 ps
-SS, +10.0 ps FF). Chip-level timing of the lane interface should therefore
+the lane registers, meets hold there (worst hold of the whole design +30.7 ps
+SS, +10.8 ps FF). Chip-level timing of the lane interface should therefore
 use the flat netlists and parasitics of both levels, or take the lane budgets
 from the mean arrival at the partitions' lane registers.
 
-In shift, hold across the levels is met in flat timing (+24.5 ps SS, +1.7 ps
-FF) and in the top's own sign-off (+32.2 ps SS, +2.1 ps FF) on the scratch
-build of 6231201. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
+In shift, hold across the levels is met in flat timing (+24.6 ps SS, +0.8 ps
+FF) and in the top's own sign-off (+31.2 ps SS, +4.6 ps FF) on the layouts of
+release 1.1. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
 (SS) and 72.5 ps (FF) in flat timing. A tester should not rely on capture
 across a partition's clock trees on a layout of release 1.0.
 
@@ -270,10 +270,10 @@ Power
 -----
 
 At the testbench's sustained workload (full rate on every port), the sign-off
-reads 272.6 mW for the block at the typical corner, and the partition's own
-sign-off reads 11.9 mW for one port. The SRAMs' share rests on their
+reads 273.5 mW for the block at the typical corner, and the partition's own
+sign-off reads 12.0 mW for one port. The SRAMs' share rests on their
 typical-only views, so the figure is an estimate. The static IR drop at that load is 1.34% (VDD) and
-1.29% (VSS) at the top and 0.16% in the partition, within the 2.0% and 1.0%
+1.29% (VSS) at the top and 0.17% in the partition, within the 2.0% and 1.0%
 shares of the 3% limit.
 
 The block's supplies are VDD and VSS. Its supply pins are the top's M7 straps,

@@ -209,7 +209,12 @@ passed. The recorded figures were renewed with ``--only slack,power
 ``slack`` open on the six lane-input rows alone. The two runs read the
 workload power of the same layout as 225.3 mW (the whole run, beside the
 partition's run) and 273.5 mW (the recording run, alone), each over 290,587
-annotated pins; the cause of the difference was not looked into.
+annotated pins. The whole difference is in the partitions (macro power 199.5
+against 247.7 mW). The recording run counted each ``ncb_port`` with the
+12.04 mW of the partition's own sign-off run, as its report notes, while the
+whole run found no partition report, since that run's folder was being
+rewritten, and took the partitions at what their Liberty states. In
+``make signoff`` the partition's run ends before the top's starts.
 
 What is left in ``slack`` are the lane-input rows of full and half mode. They
 stay "tool:" rows, since both reports show them true::
