@@ -165,4 +165,8 @@ Not run
 The later commits change no input of either layout (the stage hashes, the
 bench, the partition's sign-off configuration and the recorded figures),
 and the sign-off command ran again on the same layouts with the
-configuration of a41c2f7 (see the README for its verdicts).
+configuration of a41c2f7. It gave SIGNOFF PASS for ``ncb_port`` (28 checks)
+and SIGNOFF OPEN for ``ncb_top`` (29 checks pass, ``slack`` open on the six
+lane-input rows alone, ``record`` passing on the renewed figures). On the
+same layouts ``make handoff`` wrote every view in 11 min 40 s, and the
+read-back passed 98 of 98.

@@ -22,42 +22,53 @@ Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** Release 1.0 is commit 316b7a3 (see Release 1.0 below).
-On `main`, commit 6231201 closes hold in shift across the levels: in a
-scratch build of it on the flow's four threads, `ncb_port` gives SIGNOFF
-PASS, flat timing passes in full, half and shift at SS and FF, and the top's
-sign-off fails only on pending rows that nothing failed under any more
-(removed since), on a `levels` check that ran while the partition's run was
-repeated (passed when run again alone), and on recorded figures that moved
-(renewed). The top's `slack` is then open only on the full and half
-lane-input rows, which are "tool:" rows. That build has not been through a
-whole `make signoff` from a clean clone, and the routed-delay rate-switch
-bench fails its own steady-rate check at FF (listed). The record is
-`runs/closure_round3.rst`.
+**Not signed off.** Release 1.1 is commit a41c2f7. It shares every input of
+both layouts with commit 0746ef2, and its layouts are the ones that
+`make signoff` built from a clean clone of 0746ef2 in 3 h 20 min on four
+threads. That run gave:
 
-The table gives the figures of that scratch build of 6231201 unless a row
-names another run.
+- `ncb_port`: SIGNOFF PASS, 28 checks.
+- `ncb_top`: SIGNOFF FAIL. 28 checks pass, `slack` is open on the six full
+  and half lane-input rows, which are "tool:" rows, and `record` failed on
+  the cell area (12,604.9 um2 against 12,866.4 recorded, 4 um2 beyond the
+  2% band). The recorded figures were renewed from that layout in a41c2f7.
+- The project's own parts: own checks, flat timing in every mode and corner,
+  scan shift, reset, zero-delay rate switches, latencies and protocol models
+  pass. The partition's rate switches with routed delays fail the bench's
+  own steady-rate check at FF (listed in `signoff/pending`, no phase under
+  the limit).
 
-| Target | Specification | Measured (scratch build of 6231201) | Where from | State |
+The sign-off command then ran again on the same layouts with the
+configuration of a41c2f7: `ncb_port` gives SIGNOFF PASS (28 checks), and
+`ncb_top` gives SIGNOFF OPEN (29 checks pass, `slack` open on the six
+lane-input "tool:" rows alone). `make handoff` on these layouts wrote every
+view and its read-back passed, and `make ci` passed on a clean clone of
+a41c2f7. The records are `runs/closure_round4.rst` and, for the clock work
+behind this layout, `runs/closure_round3.rst`.
+
+The table gives the figures of the `make signoff` run on the clean clone of
+0746ef2 unless a row names another run.
+
+| Target | Specification | Measured (release 1.1) | Where from | State |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL as run: 26 checks pass; `slack` open on the six full and half lane-input rows (tool:), the rest failed on stale pending rows, the order of the runs and moved figures (see above) | sign-off | open, listed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass; `slack` open on the six full and half lane-input rows (tool:), on the configuration of a41c2f7; the `make signoff` run itself failed `record` on the cell area (renewed) | sign-off | open, listed as tool: |
 | Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s (three VCs 94.9) | bench `workload`, both sign-off runs | met |
 | Credit return, full / half | 25 / 45 ns | 15.25 / 24.75 ns on RTL and routed netlist | bench latency runs; `make latency-netlist` | met |
 | Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 48.0 ns on RTL and routed netlist | same runs | met |
-| Coverage, lines / branches | 90% / 90% | 99.7% / 99.6% (partition) | sign-off coverage | met |
-| Mutants, all / control | 85% / 70% | 93.3% / 80% (partition) | sign-off mutants | met |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 99.6% (partition), 99.8% / 99.8% (top) | sign-off coverage | met |
+| Mutants, all / control | 85% / 70% | partition 96.7% / 90.0%, top 86.7% / 80.0% (a41c2f7) | sign-off mutants | met |
 | Synthesized cells | about 26,000 / 28,000 planned | 28,553 partition, 41,985 top | sign-off design | within the size check |
 | Die at 52% | 4.5 to 1 | partition 63.936 x 139.320 um (8,907.6 um2), top 137.268 x 599.400 um (82,278.4 um2, 4.37 to 1) | floorplan; die-area goals 8,910 / 82,300 um2 | met |
 | Starting utilization | 52% | 52.0% both levels | `make own-checks` | met |
 | Channels between partitions | at most 12 um | 11.976 um | `make own-checks` | met |
-| Setup, all modes and corners | 0 ps | partition +14.6 ps (SS); top +22.0 ps; flat +17.9 ps | sign-off slack; `make flat-timing` | met |
-| Hold, all modes and corners | 0 ps | partition +6.3 ps; top shift +2.1 ps (FF); top lane inputs in full and half -131.5 ps (views, "tool:" rows; flat +10.0 ps FF) | sign-off slack; `make flat-timing` | open, listed as tool: |
-| Flat timing across the levels | no miss | every mode and corner passes; shift hold +24.5 ps (SS), +1.7 ps (FF) | `make flat-timing` | met |
+| Setup, all modes and corners | 0 ps | partition +14.6 ps (SS); top +33.3 ps; flat +28.2 ps | sign-off slack; `make flat-timing` | met |
+| Hold, all modes and corners | 0 ps | partition +6.3 ps; top shift +4.6 ps (FF); top lane inputs in full and half -131.5 ps (views, "tool:" rows; flat +10.8 ps FF) | sign-off slack; `make flat-timing` | open, listed as tool: |
+| Flat timing across the levels | no miss | every mode and corner passes; shift hold +24.6 ps (SS), +0.8 ps (FF) | `make flat-timing` | met |
 | lane_clk insertion through the mux | at most 420 ps | 305.1 ps (SS, flat) | `make flat-timing` | met |
-| noc_clk insertion | at most 600 ps | 523.2 ps (SS, flat) | `make flat-timing` | met |
-| Skew | 80 ps per domain, 100 ps noc_clk across levels | lane 12.6 ps, noc across levels 53.4 ps, noc over the top alone 68.4 ps | `make flat-timing`, `make own-checks` | met |
-| Clock slew at TT | at most 60 ps | passes (at most two SRAM clock pins per leaf) | sign-off clocks | met |
+| noc_clk insertion | at most 600 ps | 517.0 ps (SS, flat) | `make flat-timing` | met |
+| Skew | 80 ps per domain, 100 ps noc_clk across levels | lane 12.5 ps, noc across levels 48.4 ps, noc over the top alone 67.8 ps | `make flat-timing`, `make own-checks` | met |
+| Clock slew at TT | at most 60 ps | partition 25.9 ps, top 59.6 ps | sign-off clocks | met |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.16% VDD, 0.17% VSS; top 1.34% VDD, 1.29% VSS | sign-off ir | met |
 | SLVT share | at most 32% | 0% | `make own-checks` | met |
 | DRC, LVS, routing | clean | partition 0, pass, 0; top DRC pass, LVS pass, 0 router violations | sign-off | met |
@@ -66,32 +77,26 @@ names another run.
 | Scan shift | every chain | 44 chains bit-exact (8 in the partition alone) | `make scan-shift-top`, `make scan-shift-port` | met |
 | Known outputs after reset | no X | 6,136 samples of 15 outputs | `make reset-known` | met |
 | Protocol models | no error | all five runs pass | `make model` | met |
-| Hand-off views read back | each view | 98 of 98 findings pass (also on the release layout of 316b7a3) | `make handoff`, which runs `make handoff-check` | met |
+| Hand-off views read back | each view | 98 of 98 findings pass on the release 1.1 layouts | `make handoff`, which runs `make handoff-check` | met |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 316b7a3. `make signoff` ran on a clean clone of it in
-one piece (`runs/closure_round2.rst`) and gave:
+Release 1.1 is commit a41c2f7, on the layouts described above. To rebuild
+it: `git checkout a41c2f7`, make `build/` (a link to a scratch folder will
+do), and run `make signoff`. Compared with release 1.0 it closes hold in
+shift across the levels, the clock slew at the SRAM leaves and the top's own
+noc_clk skew, and its bench catches four more of the partition's mutants.
+What stays open is listed in `signoff/pending`: the six full and half
+lane-input rows of the top ("tool:" rows, met in flat timing) and the
+routed-delay rate switches at FF. Two figures sit close to their limits on
+this layout: shift hold at FF in flat timing (+0.8 ps) and the top's clock
+slew at TT (59.6 ps against 60).
 
-- `ncb_port`: SIGNOFF PASS, 27 checks.
-- `ncb_top`: SIGNOFF FAIL. 27 checks pass. `slack` is open on nine listed
-  rows, and `record` failed because the crossing fix of that commit moved the
-  exception figures (24 exceptions against 22 recorded), which were renewed
-  afterwards.
-- The project's own parts: own checks, scan shift, reset, rate switches,
-  latencies and models pass; flat timing fails in shift.
-
-The release's open rows, with their figures from that run (on `main`, `signoff/pending` now lists only the full and half lane-input rows and the routed-delay rate switches at FF):
-
-| Row | Figure | Reason |
-|---|---|---|
-| `ncb_top:slack:hold/full/*`, `hold/half/*` | -182.8 to -115.2 ps at the lane inputs | tool: the command counts port budgets from the mean arrival at registers and leaves hardened blocks out, so the top counts the lane budgets from the clock pins, about 300 ps ahead of the lane registers; flat timing meets hold there (+35.3 ps SS, +9.9 ps FF) |
-| `ncb_top:slack:hold/shift/*` | -84.3 (SS), -115.8 (TT), -128.9 ps (FF) at the lane inputs | real: in shift the partitions' lane registers arrive after the mean of the top's registers |
-| `flat_timing` | shift hold -58.7 ps (SS), -72.5 ps (FF) | paths between a partition's clock trees and at the lane inputs; the trees meet on the pins but not on the registers, and the top's trunks add 5% OCV |
-
-To rebuild the release: `git checkout 316b7a3`, make `build/` (a link to a
-scratch folder will do), and run `make signoff`. It took 3 h 30 min
-on four threads and reproduced the layouts exactly.
+Release 1.0 (commit 316b7a3, `runs/closure_round2.rst`) gave SIGNOFF PASS for
+the partition and SIGNOFF FAIL for the top, with hold misses in shift at
+the lane inputs (-84.3 ps SS to -128.9 ps FF) and in flat timing (-58.7 ps
+SS, -72.5 ps FF). Its layouts should not be used for capture across a
+partition's clock trees in shift.
 
 ## Building
 
