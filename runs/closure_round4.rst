@@ -167,6 +167,13 @@ bench, the partition's sign-off configuration and the recorded figures),
 and the sign-off command ran again on the same layouts with the
 configuration of a41c2f7. It gave SIGNOFF PASS for ``ncb_port`` (28 checks)
 and SIGNOFF OPEN for ``ncb_top`` (29 checks pass, ``slack`` open on the six
-lane-input rows alone, ``record`` passing on the renewed figures). On the
-same layouts ``make handoff`` wrote every view in 11 min 40 s, and the
-read-back passed 98 of 98.
+lane-input rows alone, ``record`` passing on the renewed figures)::
+
+   SIGNOFF PASS ncb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   OPEN  slack        48 of 54 items passed
+           fail hold/half/SS: -0.1315 ns (at least 0), p2_lane_rx_data[188] to u_port2/lane_rx_data[188];
+                1024 of 39040 endpoints miss
+   SIGNOFF OPEN ncb_top (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+On the same layouts ``make handoff`` wrote every view in 11 min 40 s, and
+the read-back passed 98 of 98.
