@@ -72,8 +72,11 @@ module rate_switch_monitor (
     return worst;
   endfunction
 
+  // Phases lie on the 1 ps grid, but each is a difference of two large
+  // absolute times and carries rounding noise, so a departure equal to the
+  // tolerance came out on either side of it. Half a picosecond decides.
   function automatic bit steady_at(realtime half_period, realtime tolerance);
-    return unknown == 0 && phases >= 16 && departure(half_period) <= tolerance;
+    return unknown == 0 && phases >= 16 && departure(half_period) < tolerance + 0.0005;
   endfunction
 
   function automatic string summary();

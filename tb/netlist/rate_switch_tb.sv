@@ -71,6 +71,9 @@ module rate_switch_tb;
   // each probe allow the distortion measured there before the first switch,
   // up to this bound.
   real distortion_limit_ns = 0.05;
+  // After a switch, each probe may depart from the new half period by its
+  // full-rate distortion and this much more.
+  real steady_margin_ns = 0.001;
   realtime distortion [PORTS];
   realtime register_distortion [PORTS];
   string delays = "zero delay";
@@ -617,9 +620,9 @@ module rate_switch_tb;
       #(STEADY_NS);
       u_steady.stop();
       u_register_steady.stop();
-      if (!u_steady.steady_at(expected, distortion[p] + 0.001))
+      if (!u_steady.steady_at(expected, distortion[p] + steady_margin_ns))
         why = $sformatf("%s lane_clk not steady at the new rate (%s);", why, u_steady.summary());
-      if (!u_register_steady.steady_at(expected, register_distortion[p] + 0.001))
+      if (!u_register_steady.steady_at(expected, register_distortion[p] + steady_margin_ns))
         why = $sformatf("%s lane register clock not steady at the new rate (%s);", why,
                         u_register_steady.summary());
 
@@ -798,6 +801,7 @@ module rate_switch_tb;
     string corner;
     void'($value$plusargs("phase_limit_ns=%f", phase_limit_ns));
     void'($value$plusargs("distortion_limit_ns=%f", distortion_limit_ns));
+    void'($value$plusargs("steady_margin_ns=%f", steady_margin_ns));
     void'($value$plusargs("halt_sample_ns=%f", halt_sample_ns));
     if ($value$plusargs("sdf_corner=%s", corner))
       delays = {"routed delays at the ", corner, " corner"};
