@@ -224,6 +224,26 @@ row.
      - not recorded
      - 0
      - 12,605
+   * - `closure_round5`_ (make signoff, clean clone)
+     - ncb_port
+     - cf6194f
+     - sign-off (SIGNOFF PASS, 28 checks), layout identical to the fourth round's
+     - +14.6 (SS)
+     - 0
+     - +6.3
+     - not recorded
+     - 0
+     - 5,615
+   * - `closure_round5`_ (make signoff, clean clone)
+     - ncb_top
+     - cf6194f
+     - sign-off (SIGNOFF OPEN, 29 checks pass; slack open on the full and half lane-input rows alone), layout identical to the fourth round's; every own part passes
+     - +33.3 (sign-off); +28.2 (flat)
+     - 0
+     - full and half lane inputs -131.5 (tool: rows; flat +10.8 FF); shift +31.2 SS, +4.6 FF; flat shift +24.6 SS, +0.8 FF
+     - not recorded
+     - 0
+     - 12,605
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
@@ -236,3 +256,4 @@ row.
 .. _closure_round2: closure_round2.rst
 .. _closure_round3: closure_round3.rst
 .. _closure_round4: closure_round4.rst
+.. _closure_round5: closure_round5.rst
