@@ -170,7 +170,7 @@ phase relation to each other. Only one lane source per port needs to run,
 the one that CONTROL.rate selects.
 
 The trees as built, measured by flat timing across both levels and by the
-top's own clock check in ``make signoff`` on a clean clone of commit 0746ef2 (the latest
+top's own clock check in ``make signoff`` on a clean clone of commit cf6194f (the latest
 register clock pin, midway between its early and late arrival, from the
 block's clock pin):
 
@@ -252,7 +252,7 @@ from the mean arrival at the partitions' lane registers.
 
 In shift, hold across the levels is met in flat timing (+24.6 ps SS, +0.8 ps
 FF) and in the top's own sign-off (+31.2 ps SS, +4.6 ps FF) on the layouts of
-release 1.1. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
+releases 1.1 and 1.2, which are the same. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
 (SS) and 72.5 ps (FF) in flat timing. A tester should not rely on capture
 across a partition's clock trees on a layout of release 1.0.
 
@@ -318,9 +318,12 @@ stopped resting high and stopped resting low, and stopped during the switch)
 show no lane_clk phase under 1.000 ns. With the partition's routed delays
 (SDF) at SS and FF, 338 of 338 switches of one port pass. There the limit is
 1 ns less the duty distortion that the same probe shows in steady running
-(at most 50 ps), because the clock buffers alone shorten one phase by up to
-25 ps at SS. The shortest phases were 0.986 ns at the switch output and
-0.975 ns at a lane register (SS), 0.996 and 0.993 ns (FF).
+(at most 50 ps), because the clock buffers alone shorten one phase by 13 ps
+at the switch output and 23 ps at a lane register at SS. After each switch
+the clock must also settle at the new rate, within that distortion and 1 ps
+more. The shortest phases were 0.987 ns at the switch output and 0.977 ns
+at a lane register (SS), 0.999 and 0.997 ns (FF), in ``make signoff`` on a
+clean clone of commit cf6194f.
 
 Scan
 ----
