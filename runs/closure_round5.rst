@@ -24,9 +24,10 @@ showed the same phases, exactly on that bound::
    4492.8 ns p0 full->half stopped before rest 0 ...: FAIL lane_clk not steady at the new rate
              (47 phases, high 2.002 to 2.002, low 1.998 to 1.998 ns, 0 unknown);
 
-Each phase is the difference of two absolute times of several microseconds,
-so the departure came out a few femtoseconds above or below the bound, and
-the verdict followed the time of the run, not the waveform. A run that
+Each phase is the difference of two absolute times of several microseconds
+in floating point, so the departure came out a rounding error above or
+below the bound, and the verdict followed the time in the run, not the
+waveform. A run that
 printed the departure and the bound to nine digits showed 0.002000000
 against 0.002000000 for every switch to half rate. The phase-limit check of
 the same bench already allowed half a picosecond for this, and the steady
