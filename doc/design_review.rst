@@ -243,3 +243,83 @@ free tracks, and the router finished with no violation.
        start, so it does not compare against an old replay start.
      - errors run (errors spread over more than 512 flits after a replay),
        message model
+
+Memory clock gating
+-------------------
+
+Release 1.3 gates every SRAM clock pin by its own enable, because the SRAM
+views charge their clock-pin energy on every edge whether or not the macro
+is enabled. The change was checked the same way before its RTL was written:
+the requirements and the change were read, and each case below was worked
+through the RTL, the layout scripts and the release 1.2 layout, with the
+gate's delay and setup taken from the ASAP7 Liberty. A side-by-side
+simulation of gated and ungated wrappers (22,000 cycles, X phases on every
+enable, colliding reads and writes, random test enable) found no mismatch.
+The timing figures in the table are estimates on the old layout. The new
+layout's own figures are in the run record of the release.
+
+.. list-table:: Findings on the memory clock gating
+   :header-rows: 1
+   :widths: 3 34 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 25
+     - A gate on the leaf of the nearest register puts its macro pin one gate
+       delay (about 60 ps at SS) behind the registers. The top's noc_clk skew
+       over registers and SRAM pins goes from 67.8 ps to about 128 ps, and
+       hold at FF goes negative at 19 of the 24 SRAMs (-13 to -21 ps).
+     - serious
+     - Each gate is placed beside its macro pin and hung after the tree on the
+       leaf or on the net one buffer up, whichever lands the macro pin closer
+       to the registers that drive its inputs.
+     - clock tree stage's report of each gate's offset, own clock-tree check
+       (skew with SRAM pins), sign-off ``clocks`` and hold at FF in every mode
+   * - 26
+     - The replay bank's enable ends the top's deepest logic cone (68.8 ps of
+       slack at SS). Tapped higher than one buffer above the leaf, or with a
+       gate whose setup is larger (ICGx4 in RVT, ICGx8DC), the enable misses
+       setup at the gate by up to 37 ps.
+     - minor
+     - The gate is ICGx5 in LVT, swapped in by the clock tree stage, and it is
+       tapped no higher than one buffer above the leaf.
+     - sign-off setup at SS on the gates' enable pins
+   * - 27
+     - An RVT ICGx4 drives the 25 fF macro clock pin with 59 to 64 ps of slew
+       at TT, against 60 ps.
+     - minor
+     - ICGx5 in LVT (about 46 ps). Repair never resizes a clock gate, so the
+       stage swaps the cell itself.
+     - sign-off ``clocks`` (slew at TT), own clock slew check
+   * - 28
+     - With the wrappers changed alone, the clock tree stage stops, because it
+       looks for registers on the macro pin's net, which now holds only the
+       gate. CI stops at global placement and does not see it.
+     - minor
+     - The clock tree script changes in the same commit as the wrappers.
+     - ``make signoff`` from a clean clone
+   * - 29
+     - The saving was first put at the whole macro clock energy. Both replay
+       banks can be clocked in one cycle (a two-flit read, or a write queue
+       pop beside a read), so at the full-rate workload each register file pin
+       is active about 37.5% of cycles and each replay bank about 75%, a
+       saving near 59 mW. It rests on typical-only abstract SRAM views.
+     - minor
+     - Power figures that rest on the SRAM views are given as estimates, with
+       their basis.
+     - sign-off ``power`` at the workload, before and after
+   * - 30
+     - A read in the cycle after a gated idle, back-to-back writes to one
+       register file, read data held while gated, scan shift through the
+       gates (``scan_en`` opens every gate, and no gate or SRAM is on a chain),
+       X on the enables after reset, equivalence with a gated clock, and the
+       crossings were each worked through. None fails.
+     - none
+     - None needed.
+     - SRAM wrapper test (clock edges per access, reads after idle and after
+       back-to-back writes, data held), every bench run, scan shift through all
+       chains, reset-known simulation, sign-off ``equiv``, ``rtl`` and
+       ``crossings``

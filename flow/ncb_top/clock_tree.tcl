@@ -1,5 +1,5 @@
-# Top clock tree: registers and partitions on one tree per clock, SRAMs hung
-# on the register tree afterwards
+# Top clock tree: registers and partitions on one tree per clock, SRAM clock
+# gates hung on the register tree afterwards
 
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
@@ -49,6 +49,10 @@ proc is_register {iterm} {
   return [expr {[$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL"}]
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -59,39 +63,72 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers that they talk to, and hold repair would then
-# pad every SRAM input. Each clock pin is taken off its net here and joined
-# after the tree to the leaf net of the nearest register that shared it.
-set hung {}
+# SRAM clock gates beside their macros
+# Each SRAM clock pin has a clock gate of its own in the SRAM wrapper. The
+# gate goes just outside the halo in front of the pin and is sized to drive
+# the pin, which loads it like some 60 flops.
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+  error "no cell $::env(SRAM_CLOCK_GATE)"
+}
+set gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "ncb_port"} {
     continue
   }
+  set macro_box [$inst getBBox]
   foreach pin_name $::env(SRAM_CLOCK_PINS) {
     if {[$master findMTerm $pin_name] eq "NULL"} {
       continue
     }
-    set iterm [$inst findITerm $pin_name]
-    if {[$iterm getNet] eq "NULL"} {
-      error "[$inst getName]/$pin_name has no clock"
-    }
-    set registers {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {[is_register $load]} {
-        lappend registers $load
+    set net [[$inst findITerm $pin_name] getNet]
+    set gate ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
       }
     }
-    if {[llength $registers] == 0} {
-      error "no register shares the clock of [$inst getName]/$pin_name"
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$pin_name is not driven by a clock gate"
     }
-    lappend hung [list $iterm $registers]
-    $iterm disconnect
+    $gate swapMaster $gate_master
+    lassign [pin_location [$inst findITerm $pin_name]] x y
+    set clearance [dbu [expr {$::env(MACRO_HALO) + 0.5}]]
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+      set x [expr {[$macro_box xMin] - $clearance - [$gate_master getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $clearance}]
+    }
+    $gate setLocation $x $y
+    lappend gates $gate
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $hung]"
+detailed_placement
+
+# SRAM clock gates off the tree
+# Left in the tree, the gates would be clocked level with the registers and
+# their macros one gate delay later, and hold repair would pad every SRAM
+# input. Each gate's clock pin is taken off its net here and joined after
+# the tree near the register that shared it and lies closest.
+set hung {}
+foreach gate $gates {
+  set iterm [$gate findITerm CLK]
+  set registers {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[is_register $load]} {
+      lappend registers $load
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no register shares the clock of [$gate getName]"
+  }
+  lappend hung [list $iterm $registers]
+  $iterm disconnect
+}
+puts "SRAM clock gates taken off the tree: [llength $hung]"
 
 # Lane clocks stay plain wires
 # Each lane clock port faces its partition's pin 3 um away, and the
@@ -137,21 +174,61 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}[tree_skew_options $::env(CTS_MAX_SKEW)]
 
-# SRAM clock pins onto the register tree
-# A leaf takes at most CTS_SRAM_PINS_PER_LEAF of them. Two register files
-# that found the same one-flop leaf put four clock pins on it, and the flop
-# behind them saw 90.6 ps of slew at TT against 60.
-set sram_nets [dict create]
+# SRAM clock gates onto the register tree
+# A gate's macro pin lands one gate delay behind the net that clocks the
+# gate, some 60 ps at SS. Each gate is tried on the leaf net of the nearest
+# register and on the nets one and two buffers up, and stays where its
+# macro pin lands closest to the registers that drive that pin's inputs.
+# A higher tap clocks the gate earlier, and the replay bank's enable ends
+# the top's deepest logic cone, so two buffers up is taken only where the
+# enable keeps SRAM_GATE_ENABLE_SLACK of setup. On the leaf the replay
+# banks' write data needed 2,662 hold buffers.
+set_case_analysis 0 [get_ports test_mode]
+
+proc tree_up {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Clock pins of the registers behind a macro clock pin's inputs: every input
+# for clk, the write or the read side alone for wclk and rclk.
+proc input_registers {macro_pin} {
+  lassign [split $macro_pin /] inst_name clock_name
+  set side [expr {$clock_name eq "clk" ? "" : [string index $clock_name 0]}]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
+    set name [get_property $pin lib_pin_name]
+    if {$name ne $clock_name && ![string match *clk $name] && [string match ${side}* $name]} {
+      lappend inputs $pin
+    }
+  }
+  set clocks {}
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend clocks [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+set choices {}
 foreach entry $hung {
   lassign $entry iterm registers
   lassign [pin_location $iterm] x y
   set nearest ""
   set best 0
   foreach register $registers {
-    set name [[$register getNet] getName]
-    if {[dict exists $sram_nets $name] && [dict get $sram_nets $name] >= $::env(CTS_SRAM_PINS_PER_LEAF)} {
-      continue
-    }
     lassign [pin_location $register] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$nearest eq "" || $distance < $best} {
@@ -159,24 +236,66 @@ foreach entry $hung {
       set best $distance
     }
   }
-  if {$nearest eq ""} {
-    error "every leaf beside [[$iterm getInst] getName] has its share of SRAM clock pins"
+  set candidates [list [$nearest getNet]]
+  for {set level 1} {$level <= 2} {incr level} {
+    set up [tree_up [lindex $candidates end]]
+    if {$up eq ""} {
+      break
+    }
+    lappend candidates $up
   }
-  $iterm connect [$nearest getNet]
-  dict incr sram_nets [[$nearest getNet] getName]
-}
-
-# An SRAM clock pin loads its leaf like some 60 flops, and a leaf that took
-# four of them reached 376 ps of slew at SS. Each such leaf gets the largest
-# tree buffer.
-set strong [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
-foreach name [dict keys $sram_nets] {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] swapMaster $strong
+  set macro_pins {}
+  foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend macro_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
     }
   }
+  set sources [concat {*}[lmap pin $macro_pins {input_registers $pin}]]
+  if {[llength $sources] == 0} {
+    error "no register drives the inputs behind [[$iterm getInst] getName]"
+  }
+  lappend choices [list $iterm $candidates $sources $macro_pins]
 }
+
+# Offset of each macro pin from the mean arrival at its input registers,
+# and the setup slack at its gate's enable, with every gate on its candidate
+# of the given level or the highest that it has
+proc gate_timing {choices level} {
+  foreach choice $choices {
+    set candidates [lindex $choice 1]
+    [lindex $choice 0] connect [lindex $candidates [expr {min($level, [llength $candidates] - 1)}]]
+  }
+  estimate_parasitics -placement
+  set result {}
+  foreach choice $choices {
+    lassign $choice iterm candidates sources pins
+    set target [mean [lmap pin $sources {get_property [get_pins $pin] arrival_max_rise}]]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    set enable [get_property [get_pins [[$iterm getInst] getName]/ENA] slack_max]
+    lappend result [list [expr {$latest - $target}] $enable]
+    $iterm disconnect
+  }
+  return $result
+}
+
+set timing [lmap level {0 1 2} {gate_timing $choices $level}]
+for {set gate 0} {$gate < [llength $choices]} {incr gate} {
+  set candidates [lindex $choices $gate 1]
+  set level 0
+  set text {}
+  for {set index 0} {$index < [llength $candidates]} {incr index} {
+    lassign [lindex $timing $index $gate] offset enable
+    lappend text [format "%.1f ps (enable %.1f)" $offset $enable]
+    if {($index < 2 || $enable >= $::env(SRAM_GATE_ENABLE_SLACK)) && abs($offset) < abs([lindex $timing $level $gate 0])} {
+      set level $index
+    }
+  }
+  set iterm [lindex $choices $gate 0]
+  $iterm connect [lindex $candidates $level]
+  puts [format "%s on %s, level %d: %s from its input registers on the leaf and up" \
+    [[$iterm getInst] getName] [[lindex $candidates $level] getName] $level [join $text {, }]]
+}
+unset_case_analysis [get_ports test_mode]
 
 foreach entry $direct {
   lassign $entry iterm net
@@ -241,10 +360,6 @@ proc net_inputs {net} {
     }
   }
   return $inputs
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # The top's register clock pins of one clock, found with the test muxes on

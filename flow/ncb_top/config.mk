@@ -82,7 +82,13 @@ export CTS_CLUSTER_DIAMETER := 20
 export CTS_MAX_SKEW := 40
 export PORT_BUFFER := BUFx2_ASAP7_75t_R
 export SRAM_CLOCK_PINS := clk rclk wclk
-export CTS_SRAM_PINS_PER_LEAF := 2
+# Each SRAM clock pin's gate is swapped to this cell, which drives the
+# 25 fF pin with some 27 ps of slew at TT.
+export SRAM_CLOCK_GATE := ICGx5_ASAP7_75t_L
+# Setup slack in ps that a gate's enable must keep at placement for the gate
+# to be tapped two buffers above its leaf, a margin for the repair and the
+# routes still to come.
+export SRAM_GATE_ENABLE_SLACK := 40
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 export CTS_TRUNK_TOLERANCE := 15
 # Skew over the top's own noc_clk registers and SRAM clock pins that the

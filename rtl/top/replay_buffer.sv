@@ -77,6 +77,7 @@ module replay_buffer (
 
     sram_sp_256x128 u_sram (
       .clk         (clk),
+      .test_enable (scan_enable),
       .enable      (read_enable[bank] | queue_pop[bank]),
       .write_enable(queue_pop[bank]),
       .address     (bank_address[bank]),

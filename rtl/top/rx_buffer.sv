@@ -198,6 +198,7 @@ module rx_buffer (
     for (genvar half = 0; half < 2; half++) begin : g_half
       sram_tp_128x64 u_sram (
         .clk          (clk),
+        .test_enable  (scan_enable),
         .write_enable (write_valid & (write_vc[2] == pair[0])),
         .write_address(write_address),
         .write_data   (write_data[64*half +: 64]),

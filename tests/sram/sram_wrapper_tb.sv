@@ -15,6 +15,7 @@ module sram_wrapper_tb;
 
   sram_sp_256x128 u_single_port (
     .clk         (clk),
+    .test_enable (1'b0),
     .enable      (sp_enable),
     .write_enable(sp_write_enable),
     .address     (sp_address),
@@ -32,6 +33,7 @@ module sram_wrapper_tb;
 
   sram_tp_128x64 u_two_port (
     .clk          (clk),
+    .test_enable  (1'b0),
     .write_enable (tp_write_enable),
     .write_address(tp_write_address),
     .write_data   (tp_write_data),
@@ -39,6 +41,24 @@ module sram_wrapper_tb;
     .read_address (tp_read_address),
     .read_data    (tp_read_data)
   );
+
+  // rising edges at each macro clock pin
+  int sp_edges = 0;
+  int tp_write_edges = 0;
+  int tp_read_edges = 0;
+
+  always @(posedge u_single_port.u_macro.clk) sp_edges++;
+  always @(posedge u_two_port.u_macro.wclk) tp_write_edges++;
+  always @(posedge u_two_port.u_macro.rclk) tp_read_edges++;
+
+  task automatic check_edges(input string name, input int actual, input int expected);
+    if (actual != expected) begin
+      $display("FAIL %s: %0d clock edges, expected %0d", name, actual, expected);
+      failures++;
+    end else begin
+      $display("ok   %s", name);
+    end
+  endtask
 
   // Inputs change half a cycle away from the rising edge
   task automatic sp_cycle(input logic enable, input logic write_enable, input logic [7:0] address, input logic [127:0] data);
@@ -120,6 +140,40 @@ module sram_wrapper_tb;
     check("two port, read after the writes", {64'd0, tp_read_data}, {64'd0, TP_FIRST});
     tp_cycle(1'b0, 7'h00, '0, 1'b0, 7'h00);
     check("two port, output held while read is disabled", {64'd0, tp_read_data}, {64'd0, TP_FIRST});
+
+    // clock pins gated by their own enables
+    sp_edges = 0;
+    repeat (5) sp_cycle(1'b0, 1'b0, 8'h00, '0);
+    check_edges("single port, no clock edge while disabled", sp_edges, 0);
+    check("single port, output held over idle cycles", sp_read_data, SP_FIRST);
+    sp_cycle(1'b1, 1'b0, 8'hA5, '0);
+    check_edges("single port, one clock edge for one read", sp_edges, 1);
+    check("single port, read in the cycle after an idle stretch", sp_read_data, SP_OTHER);
+    sp_cycle(1'b1, 1'b1, 8'h11, SP_FIRST);
+    sp_cycle(1'b1, 1'b1, 8'h12, SP_SECOND);
+    sp_cycle(1'b1, 1'b0, 8'h11, '0);
+    check("single port, first of two back-to-back writes", sp_read_data, SP_FIRST);
+    sp_cycle(1'b1, 1'b0, 8'h12, '0);
+    check("single port, second of two back-to-back writes", sp_read_data, SP_SECOND);
+    check_edges("single port, one clock edge per access", sp_edges, 5);
+
+    tp_write_edges = 0;
+    tp_read_edges = 0;
+    repeat (5) tp_cycle(1'b0, 7'h00, '0, 1'b0, 7'h00);
+    check_edges("two port, no write clock edge while disabled", tp_write_edges, 0);
+    check_edges("two port, no read clock edge while disabled", tp_read_edges, 0);
+    check("two port, output held over idle cycles", {64'd0, tp_read_data}, {64'd0, TP_FIRST});
+    tp_cycle(1'b1, 7'h10, TP_SECOND, 1'b0, 7'h00);
+    tp_cycle(1'b1, 7'h11, TP_THIRD, 1'b0, 7'h00);
+    check_edges("two port, write clock only for writes", tp_write_edges, 2);
+    check_edges("two port, no read clock during writes alone", tp_read_edges, 0);
+    check("two port, output held through writes", {64'd0, tp_read_data}, {64'd0, TP_FIRST});
+    tp_cycle(1'b0, 7'h00, '0, 1'b1, 7'h10);
+    check("two port, read in the cycle after back-to-back writes", {64'd0, tp_read_data}, {64'd0, TP_SECOND});
+    tp_cycle(1'b0, 7'h00, '0, 1'b0, 7'h00);
+    tp_cycle(1'b0, 7'h00, '0, 1'b1, 7'h11);
+    check("two port, read in the cycle after an idle cycle", {64'd0, tp_read_data}, {64'd0, TP_THIRD});
+    check_edges("two port, read clock only for reads", tp_read_edges, 2);
 
     if (failures == 0) begin
       $display("PASS");
