@@ -148,7 +148,7 @@ REPAIR_VARS := SETUP_MARGIN HOLD_MARGIN REPAIR_EXCEPTIONS
 ROUTE_VARS := LAYER_ADJUSTMENT ROUTE_REPAIR_DESIGN CLOCK_ROUTING_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FILL_VARS := FILL_CELLS
 
-$(eval $(call layout_stage,clock_tree,8_clock_tree,7_detail_place.odb,$(PLACE_VARS) $(CTS_VARS),,$(CORNER_INPUTS) $(wildcard flow/$(LEVEL)/lane_buffers.tcl)))
+$(eval $(call layout_stage,clock_tree,8_clock_tree,7_detail_place.odb,$(PLACE_VARS) $(CTS_VARS) SCAN_SYNC_FIRST,,$(CORNER_INPUTS) $(wildcard flow/$(LEVEL)/lane_buffers.tcl) flow/scripts/scan_restitch.tcl flow/scripts/clock_roots.tcl))
 $(eval $(call layout_stage,tree_repair,9_tree_repair,8_clock_tree.odb,$(CTS_VARS) $(REPAIR_VARS),,$(CORNER_INPUTS)))
 $(eval $(call layout_stage,global_route,10_global_route,9_tree_repair.odb,$(ROUTE_VARS) $(REPAIR_VARS),,$(CORNER_INPUTS)))
 # Hold in the sign-off modes

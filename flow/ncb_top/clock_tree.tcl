@@ -503,6 +503,8 @@ balance "scan_clk into the ring tree" 1 top_ring top_noc ring_scan_leg noc_scan_
 set both_scan_legs [concat $noc_scan_leg $ring_scan_leg]
 balance "scan_clk trunk" 1 partition_scan top_noc scan_trunk both_scan_legs
 
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
+
 detailed_placement
 check_placement -verbose
 

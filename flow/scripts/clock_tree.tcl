@@ -44,6 +44,8 @@ foreach pair $::env(CTS_ROOT_DELAY) {
   }
 }
 
+source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
+
 detailed_placement
 check_placement -verbose
 
