@@ -63,6 +63,20 @@ reason = "the top's chains are stitched after global placement, so the RTL ties 
 mode = "full"
 workload = "test=workload"
 
+# Goals of release 1.3, beside the specification's limits. Flat shift hold
+# at FF (at least +5 ps) is the project's own flat timing figure.
+[[goal]]
+figure = "power_mw"
+max = 230.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11500.0
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 55.0
+
 # Crossings
 [[crossing]]
 scheme = "reset"

@@ -45,6 +45,9 @@ ifeq ($(FLAT_CLOCK_DATA_PINS),)
 $(error flow/ncb_port/config.mk gives no CLOCK_DATA_PINS)
 endif
 
+# Release goal on the thin margin of release 1.2, in ps
+FLAT_HOLD_GOAL_shift_fast := 5.0
+
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
 
@@ -66,6 +69,7 @@ $(FLAT_DIR)/%.rpt: FORCE
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) \
 	FLAT_PARTITIONS='$(FLAT_PARTITIONS)' FLAT_CLOCK_DATA_PINS='$(FLAT_CLOCK_DATA_PINS)' \
+	FLAT_HOLD_GOAL='$(FLAT_HOLD_GOAL_$*)' \
 	  timeout $(FLAT_TIMEOUT) $(call pnr_command,flow/checks/flat_timing.tcl) > $(FLAT_DIR)/logs/$*.log 2>&1; \
 	status=$$?; \
 	verdict=$$(sed -n 's/^verdict [^ ]* [^ ]* //p' $@ 2>/dev/null | tail -n 1); \

@@ -360,6 +360,10 @@ foreach {delay figure} [list max $design_setup min $design_hold] {
 }
 judge [expr {$design_setup >= 0}] "setup: worst slack [format %.1f $design_setup] ps, TNS [format %.1f $design_setup_tns] ps"
 judge [expr {$design_hold >= 0}] "hold: worst slack [format %.1f $design_hold] ps, TNS [format %.1f $design_hold_tns] ps"
+if {[info exists ::env(FLAT_HOLD_GOAL)] && $::env(FLAT_HOLD_GOAL) ne ""} {
+  judge [expr {$design_hold >= $::env(FLAT_HOLD_GOAL)}] \
+    "release goal: worst hold slack [format %.1f $design_hold] ps, at least $::env(FLAT_HOLD_GOAL) ps"
+}
 
 # Clock arrival at the registers
 # The latency of a register is the midpoint of its early and late arrival
