@@ -75,3 +75,18 @@ proc report_corner_slack {file corners} {
   }
   close $report
 }
+
+# Hold repair with the kit's hold cells
+# The HB cells stay out of every other repair with the rest of the kit's
+# weak cells. On the top's database behind the tree, a hold repair of BUFx2
+# and BUFx4 alone put in 9,051 cells (758 um2), and one with the hold cells
+# allowed 5,496 (457 um2).
+proc repair_hold {margin} {
+  set cells [get_lib_cells [lmap cell $::env(HOLD_BUFFER_CELLS) {string cat */ $cell}]]
+  if {[llength $cells] == 0} {
+    error "no hold cell of $::env(HOLD_BUFFER_CELLS) in the libraries"
+  }
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}

@@ -20,7 +20,7 @@ if {$::env(ROUTE_REPAIR_DESIGN)} {
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

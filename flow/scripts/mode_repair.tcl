@@ -23,7 +23,7 @@ report_corner_slack $report_dir/mode_before_repair_$mode.rpt $corners
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$mode.rpt

@@ -14,7 +14,7 @@ report_corner_slack $report_dir/tree_before_repair.rpt $corners
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose
