@@ -846,9 +846,11 @@ bit per port and cycle), the top's own logic was planned at about 28,000
 cells. The first synthesis gave 45,942 cells, of which 15,875 are flops and
 3,096 are clock gates (one per side-array row). Gating the replay side array
 by pairs of flits and holding some wide registers inverted brought it to
-42,013 cells with 2,072 clock gates. About 7,000 are inverters,
-because the kit's flops have only an inverted output and synthesis keeps
-register polarity for the scan swap and the equivalence check. The size
+42,013 cells with 2,072 clock gates. The RTL after release 1.2 puts a clock
+gate in front of every SRAM clock pin, and its netlist holds 41,787 cells
+with 2,112 clock gates. Of these, 5,136 are inverters, because the kit's flops have only an
+inverted output and synthesis keeps register polarity for the scan swap and
+the equivalence check. The size
 check allows 1.5 times the specification's 34,000 cells, so the top passes
 it with little room. The outline was corrected from these figures (see
 Floorplan).
@@ -1008,10 +1010,20 @@ until a partition register arrives within 15 ps of the top registers' mean
 at SS, taking the partition's latency from its timing view. In the first
 run, the top registers averaged 437 ps before this balancing and 538 ps after
 it, and the partition registers about 529 ps. The NoC ports run along the
-whole 610 um west edge and must stay within 50 ps. The SRAM clock pins are
-connected to the leaf net of the nearest flop after the tree has been built,
-rather than on a separate macro tree, which clocked them 150 ps ahead of the
-flops that they talk to.
+whole 610 um west edge and must stay within 50 ps.
+
+Every SRAM clock pin has a clock gate of its own (ICGx5 in LVT), placed just
+outside the macro's halo in front of the pin and enabled by that pin's
+enable, so a macro sees a clock edge only in a cycle that reads or writes
+it. The gates are joined to the tree after it has been built, rather than
+on a separate macro tree, which clocked the SRAMs 150 ps ahead of the flops
+that they talk to. A gate delays its macro pin by about 60 ps at SS, so each
+gate is tried on the leaf net of the nearest flop and on the nets one and
+two buffers up, and is kept where the macro pin lands closest to the mean
+arrival at the registers that drive its inputs. Two buffers up is taken
+only where the gate's enable keeps 40 ps of setup at placement. The
+register files' gates end there. The replay banks' enables end the top's
+deepest logic cone, and those gates stay one buffer up or on the leaf.
 
 In shift, scan_clk reaches each partition three ways: through the noc_clk
 test mux and trunk, through the ring_clk test mux and trunk, and through the
@@ -1035,7 +1047,6 @@ of these groups meet at both corners. It does so in two rounds, the second
 planned from the effect that the first round's cells had on the extracted
 wires. The same stage adds a delay cell ahead of each noc_clk leaf that
 starts more than 70 ps before the top's latest register or SRAM clock pin.
-A leaf takes at most two SRAM clock pins.
 
 The registers behind a partition's three pins are only balanced as groups,
 so the top delivers the pins at different times, and its trunks add 5% OCV
@@ -1064,6 +1075,14 @@ asynchronous clears or sets and no scan twin, so they stay off the chains.
 The release flops in the ring domain are on the ring chain, and test mode
 holds their clears off. Hold in shift mode across the trees of one level is
 repaired in the flow.
+
+Once the clock tree is built, each chain is stitched again in a new order,
+with the same flops, ends and ports. Its flops are taken leaf by leaf, and a
+gated flop counts under the leaf that clocks its gate, so most shift steps
+join two flops on one leaf net. Stitched by location alone, the top's
+chains stepped from one leaf or gate to another at about two thirds of their
+flops, and the repair after the tree put 1,604 hold buffers in front of scan
+inputs.
 
 In test mode each lane branch of the clock switch opens only after two
 scan_clk edges, when its release stages have taken the 0. A tester therefore
