@@ -244,6 +244,66 @@ row.
      - not recorded
      - 0
      - 12,605
+   * - `power_area_recovery`_ (layout A)
+     - ncb_top
+     - b5f13b2
+     - GDS, flow timing only
+     - -587.6 (full, SS)
+     - not recorded
+     - +11.3 (full, FF)
+     - not recorded
+     - 0
+     - 12,189 (route repair)
+   * - `power_area_recovery`_ (layout C)
+     - ncb_port
+     - cbafb7c
+     - sign-off (SIGNOFF PASS, 27 checks)
+     - +12.1
+     - 0
+     - +7.3
+     - not recorded
+     - 0
+     - 5,476
+   * - `power_area_recovery`_ (layout C)
+     - ncb_top
+     - cbafb7c
+     - sign-off (SIGNOFF FAIL: gatesim, slack, goals), own parts
+     - +19.5 (sign-off); +31.6 (flat)
+     - 0
+     - shift FF -1.6 (sign-off); flat shift FF -9.8
+     - not recorded
+     - 0
+     - 11,731
+   * - `power_area_recovery`_ (layout D)
+     - ncb_top
+     - cbafb7c with placement buffers
+     - ECO
+     - +31.4 (full, SS, flow)
+     - 0
+     - +9.4 (full, FF, flow)
+     - not recorded
+     - 0 (router)
+     - 11,995
+   * - `power_area_recovery`_ (layout E)
+     - ncb_port
+     - cbafb7c with two partition settings
+     - sign-off (27 checks pass; record not renewed)
+     - +12.9
+     - 0
+     - +5.6
+     - not recorded
+     - 0
+     - 5,479
+   * - `power_area_recovery`_ (layout E)
+     - ncb_top
+     - cbafb7c with two partition settings
+     - GDS, flat timing
+     - +13.0 (flat)
+     - 0
+     - flat shift FF -1.1
+     - not recorded
+     - 0 (router)
+     - 12,018
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
@@ -257,3 +317,4 @@ row.
 .. _closure_round3: closure_round3.rst
 .. _closure_round4: closure_round4.rst
 .. _closure_round5: closure_round5.rst
+.. _power_area_recovery: power_area_recovery.rst
