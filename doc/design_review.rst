@@ -255,8 +255,14 @@ through the RTL, the layout scripts and the release 1.2 layout, with the
 gate's delay and setup taken from the ASAP7 Liberty. A side-by-side
 simulation of gated and ungated wrappers (22,000 cycles, X phases on every
 enable, colliding reads and writes, random test enable) found no mismatch.
-The timing figures in the table are estimates on the old layout. The new
-layout's own figures are in the run record of the release.
+The timing figures in the table are estimates on the old layout. On the
+layout of commit cbafb7c, in a working build, the SRAM wrapper test, every
+bench run, scan shift through all 44 chains, the reset check and the
+sign-off's ``equiv``, ``rtl``, ``crossings`` and ``clocks`` passed, setup
+passed in every mode with the gates' enables included, and no SRAM pin was
+among the hold misses. The top's clock slew at TT was 26.4 ps and its
+noc_clk skew 68.7 ps. That layout is not a release, and its figures are in
+the run record of the recovery.
 
 .. list-table:: Findings on the memory clock gating
    :header-rows: 1

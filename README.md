@@ -22,29 +22,49 @@ Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** Release 1.2 is commit cf6194f. `make signoff` ran on a
-clean clone of it in 2 h 59 min on four threads. Both levels' layouts (DEF and
-routed netlists) came out byte for byte as in release 1.1. That run gave:
+**Not signed off.** Release 1.2 (commit cf6194f) is the current release,
+and the table below gives its figures. `make signoff` ran on a clean clone
+of it in 2 h 59 min on four threads and gave SIGNOFF PASS for `ncb_port`,
+and SIGNOFF OPEN for `ncb_top`, with `slack` open on the six full and half
+lane-input hold rows alone. These are "tool:" rows: the command counts the
+lane budgets from the lane clock pins, which reach no register of the top's
+own, while flat timing across both levels, which sees the lane registers
+inside the partitions, meets hold there. Every one of the project's own
+parts passed, `make handoff` read back 98 of 98 views, and `make ci` passed
+on a clean clone. The records are `runs/closure_round5.rst`,
+`runs/closure_round4.rst` and `runs/closure_round3.rst`.
 
-- `ncb_port`: SIGNOFF PASS, 28 checks.
-- `ncb_top`: SIGNOFF OPEN. 29 checks pass, and `slack` is open on the six
-  full and half lane-input hold rows alone. These are "tool:" rows: the
-  command counts the lane budgets from the lane clock pins, which reach no
-  register of the top's own, while flat timing across both levels, which
-  sees the lane registers inside the partitions, meets hold there.
-- The project's own parts all pass: own checks, flat timing in every mode
-  and corner, scan shift, reset, rate switches in zero delay and with the
-  partition's routed delays at SS and FF, latencies and protocol models.
-  The routed-delay rate switches had failed at FF in release 1.1 on the
-  bench's own steady-rate comparison, with no phase under the limit. The
-  fix of that comparison is recorded in `runs/closure_round5.rst`.
+The tree after release 1.2 holds the work toward release 1.3, which recovers
+power and area at the top: a clock gate in front of every SRAM clock pin,
+scan chains stitched again by clock leaf once the tree is built, global
+placement that commits no buffers, and hold repair with the kit's hold cells.
+It is not released. Its figures come from layouts built from commit cbafb7c
+in a working build, not from a clean clone, and are recorded in
+`runs/power_area_recovery.rst`.
 
-`make handoff` on these layouts wrote every view in 6 min 11 s and its
-read-back passed 98 of 98, and `make ci` passed on a clean clone of
-cf6194f. The record is `runs/closure_round5.rst`, and for the layouts
-themselves `runs/closure_round4.rst` and `runs/closure_round3.rst`.
+| Release 1.3 goal | Release 1.2 | Goal | Commit cbafb7c | State |
+|---|---|---|---|---|
+| `power_mw` at the workload (estimate, typical-only SRAM views) | 273.49 mW | at most 230 mW | 199.76 mW (top's own 63.84 mW) | met |
+| Power of the `registers` run, the nearest to no traffic | 260.67 mW | none | 156.19 mW | |
+| Top `cell_area_um2` | 12,604.9 um2 | at most 11,500 um2 | 11,730.7 um2 | open |
+| Flat shift hold at FF | +0.8 ps | at least +5 ps | -9.8 ps (lane-to-ring synchronizers in the partitions) | open |
+| Top clock slew at TT | 59.6 ps | at most 55 ps | 26.4 ps | met |
 
-The table gives the figures of that run unless a row names another run.
+The release also keeps every margin of release 1.2, and this layout does
+not yet. The partition's sign-off gives SIGNOFF PASS (27 checks) with setup
++12.1 ps against +14.6 ps. The top's sign-off gives SIGNOFF FAIL: setup
++19.5 ps against +33.3 ps (a partition RX FIFO output into the top's RX
+entry), hold in shift at FF -1.6 ps at one endpoint, the die 82,310.8 um2
+against the frozen outline's 82,300 um2 (the floorplan sized it from the
+new netlist), the cell area goal, and two gate-level runs from one random
+start, which the record traces to the compiled simulation model losing the
+first noc_clk edge ("tool:" rows). Flat timing fails in shift at FF, the
+partition's rate switches with routed delays fail the bench's steady-rate
+check at FF, and the top's rate-switch simulation ran out of time on a
+loaded machine. All of these stand in `signoff/pending`.
+
+The table below gives the figures of the release 1.2 run unless a row names
+another run.
 
 | Target | Specification | Measured (release 1.2) | Where from | State |
 |---|---|---|---|---|
