@@ -20,9 +20,12 @@ export BLOCK_SHIFT_LATENCY_FILES := build/ncb_port/views/ncb_port_shift_latency_
 
 # floorplan
 # Widths across one band, west to east, and the spaces around the partitions.
-# The two logic channels are scaled together from the synthesized area.
+# The two logic channels are scaled together to fill the core width, which
+# is that of the outline frozen with the RTL at 52 % (die 137.268 x 599.400
+# um). Without CORE_WIDTH the width comes from the synthesized area.
 export CORE_UTILIZATION := 52
 export CORE_MARGIN := 1.08
+export CORE_WIDTH := 135.108
 export EDGE_SPACE := 3.0
 export PARTITION_CHANNEL := 12.0
 export PORT_STRIP := 3.0
@@ -34,7 +37,7 @@ export PIN_LAYER_HORIZONTAL := M6
 export PIN_LAYER_VERTICAL := M5
 export PINS_NORTH := ring_clk ring_rst_n ring_in_* scan_clk scan_en test_mode scan_in*
 export PINS_SOUTH := ring_out_* scan_out*
-LEVEL_FLOORPLAN_VARS := EDGE_SPACE PARTITION_CHANNEL PORT_STRIP MACRO_HALO BANK_CHANNEL \
+LEVEL_FLOORPLAN_VARS := CORE_WIDTH EDGE_SPACE PARTITION_CHANNEL PORT_STRIP MACRO_HALO BANK_CHANNEL \
                         PARTITION_CHANNEL_WEST M7_BLOCKAGE
 
 # power grid

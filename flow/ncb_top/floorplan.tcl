@@ -76,6 +76,11 @@ set die_height [expr {$core_height + 2 * $margin}]
 set cell_area [standard_cell_area]
 set owned_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 set core_width [expr {($owned_area + 4 * $partition_width * $partition_height) / $core_height}]
+# The outline was frozen with the RTL. A later netlist keeps its core width,
+# and the two channels take what the fixed columns leave.
+if {$::env(CORE_WIDTH) ne ""} {
+  set core_width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
+}
 set bank_channel $::env(BANK_CHANNEL)
 set west_channel $::env(PARTITION_CHANNEL_WEST)
 set fixed_width [expr {$::env(PORT_STRIP) + $halo + 2 * $bank_width + 2 * $halo + $regfile_width \
@@ -88,7 +93,7 @@ if {$channel_share < $least_share} {
 }
 set bank_channel [expr {$bank_channel * $channel_share}]
 set west_channel [expr {$west_channel * $channel_share}]
-set sites [expr {int(ceil(($fixed_width + $bank_channel + $west_channel) / $site_width))}]
+set sites [expr {int(ceil(($fixed_width + $bank_channel + $west_channel) / $site_width - 1e-6))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 
