@@ -316,8 +316,9 @@ What is open
   564.5 um2 design repair) and the hold cells at flop D pins fed from the
   NoC input ports.
 - Flat shift hold at FF, two attempts (layouts C and E, -9.8 and -1.1 ps).
-- The frozen outline. The floorplan must hold the die of release 1.2
-  (137.268 x 599.400 um) rather than size it from the new netlist.
+- The frozen outline. Commit 351329f holds the core width of release 1.2,
+  and its floorplan stage on the current netlist gives 137.268 x 599.400 um
+  again. No layout has been built from it yet.
 - The setup margins of release 1.2: the partition's +12.1 ps (layout C) and
   +12.9 ps (layout E) against +14.6 ps, and the top's +19.5 ps (layout C,
   sign-off) against +33.3 ps, on the RX FIFO crossing into the top.

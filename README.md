@@ -56,7 +56,9 @@ not yet. The partition's sign-off gives SIGNOFF PASS (27 checks) with setup
 +19.5 ps against +33.3 ps (a partition RX FIFO output into the top's RX
 entry), hold in shift at FF -1.6 ps at one endpoint, the die 82,310.8 um2
 against the frozen outline's 82,300 um2 (the floorplan sized it from the
-new netlist), the cell area goal, and two gate-level runs from one random
+new netlist; commit 351329f holds the frozen width again, and its
+floorplan gives 137.268 x 599.400 um, but that layout has not been built
+further), the cell area goal, and two gate-level runs from one random
 start, which the record traces to the compiled simulation model losing the
 first noc_clk edge ("tool:" rows). Flat timing fails in shift at FF, the
 partition's rate switches with routed delays fail the bench's steady-rate
