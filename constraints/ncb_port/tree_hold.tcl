@@ -15,11 +15,15 @@
 #   launch -> capture    offset  OCV   margin (ps)
 #   scan   -> noc            28   25    60
 #   ring   -> noc            31   25    60
-#   scan   -> ring           -3   25    30
+#   scan   -> ring           -3   25    50
 #   ring   -> scan            3   25    30
 #   noc    -> scan, ring    -28   25    10
 #
-# A margin is one figure for both corners, from the slow one.
+# A margin is one figure for both corners, from the slow one. The lane
+# counters' synchronizers into the ring domain sit late on the ring tree,
+# and with 30 ps from scan to ring flat timing read -9.8 ps at FF on them
+# (u_registers.u_sync_counters.stage1, 76 endpoints over the four ports),
+# so that direction keeps 20 ps more.
 
 if {[llength [get_clocks -quiet scan_clk]] == 0 || [llength [get_clocks -quiet noc_clk]] > 0} {
   return
@@ -69,7 +73,7 @@ dict for {tree cells} $trees {
 foreach {launch capture margin} {
   scan noc 60
   ring noc 60
-  scan ring 30
+  scan ring 50
   ring scan 30
   noc scan 10
   noc ring 10

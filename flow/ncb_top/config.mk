@@ -104,7 +104,7 @@ export CLOCK_DATA_PINS :=
 # The repairs in the sign-off modes take the flow's lane input exception too.
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
-export REPAIR_EXCEPTIONS := constraints/ncb_top/lane_hold.tcl
+export REPAIR_EXCEPTIONS := constraints/ncb_top/lane_hold.tcl constraints/ncb_top/output_hold.tcl
 
 # routing
 # Slew and load are repaired on the placement and again on the extracted
