@@ -307,6 +307,43 @@ output (``p2_noc_in_credit[3]``), the kind of path that gave release 1.2's
 +0.8 ps, and its full-mode setup at SS fell to +13.0 ps. The top's sign-off
 was not run on layout E, and its settings are not in the tree.
 
+Layout F
+--------
+
+Layout F is the layout of commit 3c84e21. It holds the frozen core width
+again (351329f, die 137.268 x 599.400 um), keeps layout E's 50 ps from the
+partition's lane tree to its ring tree without its ECO margin, and its
+shift repair pads the top's NoC outputs as if their capture came 10 ps
+later. Flat timing passes in every mode and corner:
+
+.. list-table:: Flat timing, layout F
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - noc_clk insertion at SS (ps)
+     - noc_clk skew across levels at SS (ps)
+   * - full, half
+     - +23.6
+     - +29.4
+     - +8.2
+     - 492.1
+     - 48.9
+   * - shift
+     - +4,458.4
+     - +28.6
+     - +1.2
+     - not judged
+     - not judged
+
+Shift hold at FF stays under the +5 ps goal. Its worst path is again a NoC
+output (``u_engine1.u_credit.noc_in_credit[3]`` to ``p1_noc_in_credit[3]``),
+so the 10 ps asked of the repair did not all reach the flat figure. The top
+cell area is 11,738.5 um2. Neither sign-off nor the netlist simulations were
+run on layout F.
+
 What is open
 ------------
 
@@ -315,13 +352,17 @@ What is open
   buffers that setup repair puts on long nets (893.9 um2 ``rebuffer``,
   564.5 um2 design repair) and the hold cells at flop D pins fed from the
   NoC input ports.
-- Flat shift hold at FF, two attempts (layouts C and E, -9.8 and -1.1 ps).
+- Flat shift hold at FF, three attempts: -9.8 ps (layout C), -1.1 ps
+  (layout E), +1.2 ps (layout F), against the +5 ps goal. The NoC outputs
+  limit it, their hold in shift counted from the mean over every register.
 - The frozen outline. Commit 351329f holds the core width of release 1.2,
   and its floorplan stage on the current netlist gives 137.268 x 599.400 um
   again. No layout has been built from it yet.
 - The setup margins of release 1.2: the partition's +12.1 ps (layout C) and
-  +12.9 ps (layout E) against +14.6 ps, and the top's +19.5 ps (layout C,
-  sign-off) against +33.3 ps, on the RX FIFO crossing into the top.
+  +12.9 ps (layout E) against +14.6 ps, the top's +19.5 ps (layout C,
+  sign-off) against +33.3 ps, on the RX FIFO crossing into the top, and
+  flat setup +23.6 ps (layout F) against +28.2 ps, with flat hold at FF
+  +8.2 ps against +10.8 ps.
 - The partition's rate switches with routed delays at FF, and the top's
   rate-switch run, which needs a machine without other load.
 - The release itself: a clean-clone ``make signoff`` on a release commit,

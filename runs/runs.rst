@@ -304,6 +304,16 @@ row.
      - not recorded
      - 0 (router)
      - 12,018
+   * - `power_area_recovery`_ (layout F)
+     - ncb_top
+     - 3c84e21
+     - GDS, flat timing
+     - +23.6 (flat)
+     - 0
+     - flat FF +8.2; flat shift FF +1.2
+     - not recorded
+     - 0 (router)
+     - 11,739
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst

@@ -47,7 +47,7 @@ in a working build, not from a clean clone, and are recorded in
 | `power_mw` at the workload (estimate, typical-only SRAM views) | 273.49 mW | at most 230 mW | 199.76 mW (top's own 63.84 mW) | met |
 | Power of the `registers` run, the nearest to no traffic | 260.67 mW | none | 156.19 mW | |
 | Top `cell_area_um2` | 12,604.9 um2 | at most 11,500 um2 | 11,730.7 um2 | open |
-| Flat shift hold at FF | +0.8 ps | at least +5 ps | -9.8 ps (lane-to-ring synchronizers in the partitions) | open |
+| Flat shift hold at FF | +0.8 ps | at least +5 ps | -9.8 ps (lane-to-ring synchronizers in the partitions); +1.2 ps at 3c84e21 after three attempts, limited by the NoC outputs | open |
 | Top clock slew at TT | 59.6 ps | at most 55 ps | 26.4 ps | met |
 
 The release also keeps every margin of release 1.2, and this layout does
@@ -63,7 +63,10 @@ start, which the record traces to the compiled simulation model losing the
 first noc_clk edge ("tool:" rows). Flat timing fails in shift at FF, the
 partition's rate switches with routed delays fail the bench's steady-rate
 check at FF, and the top's rate-switch simulation ran out of time on a
-loaded machine. All of these stand in `signoff/pending`.
+loaded machine. All of these stand in `signoff/pending`. On the layout
+of commit 3c84e21, with larger shift repair margins, flat timing passes in
+every mode and corner (shift hold +1.2 ps at FF, full setup +23.6 ps at SS).
+Sign-off and the netlist simulations were not run on it.
 
 The table below gives the figures of the release 1.2 run unless a row names
 another run.
