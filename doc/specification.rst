@@ -1055,6 +1055,16 @@ keeps extra hold margin on the paths between its trees, by direction, and
 pads its lane inputs as if they came 25 ps early. These margins live in the
 flow's repair only, and the sign-off constraints are unchanged.
 
+The repairs keep 10 ps of setup and 5 ps of hold, and the ECO on the routed
+layout repairs each mode once more on extracted wires. At the top that ECO
+aims for 40 ps of setup and 12 ps of hold in full and half mode. Sign-off's
+extraction read the top's worst setup up to 12 ps below the flow's, while
+flat timing reads the top's hold at FF as the flow does. Shift keeps 5 ps
+there, because it is repaired first and its hold buffers at D pins sit on
+functional paths. Padded to 12 ps as well, they took 9 ps of full-mode
+setup. The partition's ECO keeps 8 ps of hold in full and half for its NoC
+inputs into the TX FIFO entries, which bound both its setup and its hold.
+
 Each lane_clk tree starts at its partition's east edge. The lane clock pins
 go through the test muxes into the switch, and the tree is built from the
 switch output. The insertion and skew targets hold in full and half mode

@@ -32,6 +32,9 @@ export SC_LEF := $(foreach vt,$(VT_LIST),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 # hold cells, allowed in the hold repairs on estimated wires alone
 export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# ECO margins by mode, as mode:setup:hold in ps; a level sets its own, and a
+# mode left out keeps SETUP_MARGIN and HOLD_MARGIN
+export ECO_MARGINS :=
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export SCAN_SWAP_CELLS := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 \

@@ -80,6 +80,11 @@ export CLOCK_DATA_PINS := u_clock_switch.u_open_a/B u_clock_switch.u_open_b/B
 # timing repair, in ps
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
+# The ECO keeps 8 ps of hold in full and half. The NoC inputs into the TX
+# FIFO entries limit both setup and hold of the partition, and sign-off read
+# their hold 0.6 ps above the 5 ps margin of the flow. Some of them can take
+# no more hold buffers without missing setup, so the flow reads 6.8 ps.
+export ECO_MARGINS := shift:10:5 full:10:8 half:10:8
 export REPAIR_EXCEPTIONS := constraints/ncb_port/tree_hold.tcl
 
 # routing

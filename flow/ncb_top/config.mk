@@ -106,6 +106,15 @@ export SETUP_MARGIN := 10
 export HOLD_MARGIN := 5
 export REPAIR_EXCEPTIONS := constraints/ncb_top/lane_hold.tcl constraints/ncb_top/output_hold.tcl
 
+# Margins of the ECO on the extracted routes, as mode:setup:hold
+# In full and half the ECO aims higher than the earlier repairs. Sign-off's
+# extraction read the top's worst setup up to 12 ps below the flow's, and the
+# release keeps 33 ps of setup at sign-off. The hold margin is the 10.8 ps
+# that flat timing kept at FF so far, plus a picosecond. Shift keeps the
+# plain margins, because shift runs first and its hold buffers at D pins
+# took 9 ps of full-mode setup when it was padded to 12 ps as well.
+export ECO_MARGINS := shift:10:5 full:40:12 half:40:12
+
 # routing
 # Slew and load are repaired on the placement and again on the extracted
 # routes, not on the global routes. There the repair counted 10,306 long

@@ -22,7 +22,16 @@ foreach exceptions $::env(REPAIR_EXCEPTIONS) {
 }
 
 report_corner_slack $report_dir/eco_before_$mode.rpt $corners
-repair_extracted $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $rules
+set setup_margin $::env(SETUP_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+foreach entry $::env(ECO_MARGINS) {
+  lassign [split $entry :] entry_mode entry_setup entry_hold
+  if {$entry_mode eq $mode} {
+    set setup_margin $entry_setup
+    set hold_margin $entry_hold
+  }
+}
+repair_extracted $setup_margin $hold_margin $rules
 report_corner_slack $report_dir/eco_$mode.rpt $corners
 
 set violations [count_route_violations $report_dir/eco_drc_$mode.rpt]
