@@ -6,27 +6,34 @@
 # cycle (rx_valid, rx_count and rx_restart to rx_ready, tx_ready to
 # tx_valid). The rx_* pins come from the RX FIFO's 4:1 read mux, whose select
 # fans out to 459 bits, so we give the partition 450 ps from clock to those
-# pins. rx_ready and tx_valid reach only pointer, valid and slot flops, for
-# which 250 ps from pin to register is enough. The top keeps 300 ps for its
-# gates and the wires to the partition's west edge. So these outputs carry
-# 1000 - 450 = 550 ps and the inputs 1000 - 250 = 750 ps. The other head
-# fields (rx_data, rx_vc, rx_last, rx_ack, rx_credit, rx_epoch) go straight
-# into the top's RX registers and get 500 ps on each side. Registered paths
-# (tx_data, deq_valid, replay_*) fit these figures with room to spare.
+# pins, and these outputs carry 1000 - 450 = 550 ps. rx_ready and tx_valid
+# reach only pointer, valid and slot flops and get 300 ps from pin to
+# register, so they carry 700 ps. The top keeps 250 ps for its gates and the
+# wires to the partition's west edge. With 250 ps in the partition, tx_valid
+# had no room for hold cells on its way to the write slot.
+# The other head fields (rx_data, rx_vc, rx_last, rx_ack, rx_credit,
+# rx_epoch) go straight into the top's RX registers and get 500 ps on each
+# side. So do the inputs that the top drives from its own registers (the
+# slot fields, tx_seq, tx_epoch, tx_count, deq_valid, deq_vc), whose top
+# side takes about 260 ps. At 750 ps they bounded the partition's setup.
+# The replay_* outputs are registered and fit 550 ps with room to spare.
 # Lane side: the top's pins have 45% of the lane_clk period outside, and the
 # top's port buffers and the 3 um strip to the east edge add about 100 ps at
 # full rate. We round that up to 50% of the period in both modes.
 # Ring: every ring pin is a register one hop from the next node's register,
 # so the period is simply halved, as at the top.
 
-set noc_inputs [get_ports {rx_ready tx_valid tx_count* tx_data* tx_vc* tx_last* tx_seq* tx_epoch* deq_valid deq_vc*}]
+set noc_inputs [get_ports {rx_ready tx_valid}]
+set registered_inputs [get_ports {tx_count* tx_data* tx_vc* tx_last* tx_seq* tx_epoch* deq_valid deq_vc*}]
 set noc_outputs [get_ports {port_rst link_up rx_valid rx_restart rx_count* replay_* tx_ready}]
 set head_outputs [get_ports {rx_data* rx_vc* rx_last* rx_ack* rx_credit* rx_epoch*}]
 
 # NoC side
 set outside [at_mean_arrival noc_clk]
-set_input_delay {*}$outside -max 750 $noc_inputs
+set_input_delay {*}$outside -max 700 $noc_inputs
 set_input_delay {*}$outside -min 0 $noc_inputs
+set_input_delay {*}$outside -max 500 $registered_inputs
+set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max 550 $noc_outputs
 set_output_delay {*}$outside -min 0 $noc_outputs
 set_output_delay {*}$outside -max 500 $head_outputs
