@@ -36,6 +36,16 @@ modes = ["full", "half"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
+name = ["tx_data", "tx_vc", "tx_last", "tx_seq", "tx_epoch", "tx_count", "deq_valid", "deq_vc"]
+modes = ["full", "half"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rx_ready", "tx_valid"]
+modes = ["full", "half"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
 name = ["rx_*", "tx_*", "replay_*", "deq_*", "port_rst", "link_up"]
 modes = ["full", "half"]
 input_ns = [0.0, 0.75]
