@@ -247,6 +247,18 @@ Tried and left out
   from their leaves, for the 2,400 hold buffers at NoC input bits. The
   parent nets took their load, and their mean arrival moved 5.2 ps
   (392.7 to 387.5 ps at SS on placement estimates).
+- The top's ECO at 12 ps of hold in shift as well. Shift is repaired
+  first, and its 1,609 hold buffers at D pins took full-mode setup at SS
+  from +23.6 to +14.9 ps before the full-mode ECO, which then reached only
+  +12.2 ps.
+- BUFx4 port buffers in the partition, for the BUFx2 input buffers that
+  drive four TX FIFO entries at 81 ps of slew. The flow's noc_clk setup fell
+  from +12.7 to +9.8 ps, on tx_valid into the write pointer behind two hold
+  cells.
+- The registered NoC inputs at 500 ps with rx_ready and tx_valid left at
+  750 ps. Setup rose to +19.6 ps in the partition's flow, but hold at FF
+  fell to +5.0 ps on tx_valid into ``u_tx_fifo.write_slot[0]``, where the
+  ECO's rounds could add no hold cell without missing setup and were undone.
 
 Checks on layout C
 ------------------
@@ -344,26 +356,173 @@ so the 10 ps asked of the repair did not all reach the flat figure. The top
 cell area is 11,738.5 um2. Neither sign-off nor the netlist simulations were
 run on layout F.
 
+Layout G
+--------
+
+Layout F left the top's full-mode setup at +23.6 ps at SS in the flow's
+final timing and in flat timing, on an adder chain into the packer's read
+sequence whose capture register sits 66 ps earlier on the tree than its
+launch::
+
+   Startpoint: u_engine3.u_replay.g_bank[0].u_queue.head_seq[0]$_DFF_P_
+   Endpoint: u_engine3.u_packer.read_seq[9]$_SDFFE_PP0P_
+                              23.6   slack (MET)
+
+Its flat hold at FF was +8.2 ps, from an ingress data register into a
+replay queue register behind a clock gate. Both figures sat at the margins
+of the flow's repairs (10 ps of setup, 5 ps of hold), so the ECO on the
+extracted routes had nothing to do in full mode. A clean clone of
+6d7d58b (layout F), stopped after the partition's sign-off, gave the
+partition SIGNOFF PASS with setup +12.9 ps and hold +5.6 ps, both under
+release 1.2's +14.6 and +6.3 ps.
+
+Commit 0d2bcfb gives the ECO its own margins by mode. At the top it aims
+for 40 ps of setup and 12 ps of hold in full and half and keeps 10 and 5 ps
+in shift. The partition's ECO aims for 8 ps of hold in full and half. On a
+copy of layout F's routed top, the new ECO took setup at SS from +23.6 to
++38.6 ps and hold at FF from +8.2 to +12.5 ps, with 12 buffers, 9 resized
+cells and 1,714 hold buffers (126 um2 of design area). Flat timing then read
+setup +38.6 ps, hold +38.4 ps at SS and +10.8 ps at FF. The top's sign-off
+on that copy (slack and gate-level runs only) read setup +47.6 ps and shift
+hold at FF +10.0 ps, and every gate-level run of the final netlist passed
+from every start, the two runs from ``seed2`` that failed on layout C
+included. Commit c3aa258 drops the three pending rows that this made
+stale and renews the record's top slack from that run.
+
+Layout H
+--------
+
+A clean clone of c3aa258, stopped after the partition's sign-off, gave the
+partition SIGNOFF PASS with hold +8.0 ps, but setup +11.6 ps. The worst
+setup and hold endpoints of the partition were all NoC inputs into the TX
+FIFO::
+
+   setup, SS:  +11.2 ps  tx_data[143] to u_tx_fifo.memory[3][145]
+   hold, FF:    +6.8 ps  tx_valid to u_tx_fifo.write_slot[0]
+
+The inputs had 250 ps from pin to register. The top drives the slot
+fields, sequence, epoch, count and dequeue pins straight from its
+registers, in about 260 ps on its own side, so commit 22a06fb gives those
+pins 500 ps on each side, as the head outputs have. rx_ready and tx_valid
+go from 250 to 300 ps, which leaves the top 250 ps for its gates. The
+partition's flow then read setup +21.7 ps at SS and hold +12.9 ps at FF,
+against +11.8 and +6.8 ps.
+
+Layout H is the layout of commit 22a06fb. Its clean-clone ``make signoff``
+ran on four threads. The partition's sign-off read setup
++22.8 ps and hold +10.1 ps, with 5,450.0 um2 of cells and 11.80 mW, but
+failed its ``sdc`` check, because the budgets that the partition's sign-off
+configuration declares for those pins still asked for 750 ps outside::
+
+   fail input_delay/full: deq_valid, deq_vc[0], deq_vc[1] and 411 more:
+   [0, 0.5] ns against the mean clock arrival at SS (min at most 0, max at
+   least 0.75); rx_ready, tx_valid: [0, 0.7] ns ...
+
+Commit 094748a declares the two new budgets, and the same check then
+passes on the same layout (33 of 33 items, ``signoff run --only sdc`` in a
+working build). The layout is unchanged by it, so 094748a is the candidate
+for release 1.3, and its own clean-clone run is still to be made.
+
+The top's sign-off on layout H passed 27 checks. It failed ``levels``,
+because the partition's report said FAIL, and left ``slack`` open on the
+six lane-input rows and ``goals`` open on the cell area. Every gate-level
+run of both netlists passed from every start, and the record check passed
+against the figures renewed in c3aa258.
+
+.. list-table:: Top on layout H against release 1.2 and layout C
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Layout C
+     - Layout H
+   * - setup at SS (sign-off)
+     - +33.3 ps
+     - +19.5 ps
+     - +37.7 ps
+   * - shift hold at FF (sign-off)
+     - +4.6 ps
+     - -1.6 ps
+     - +8.2 ps
+   * - ``power_mw`` at the workload (estimate)
+     - 273.49 mW
+     - 199.76 mW
+     - 199.04 mW
+   * - cell area
+     - 12,604.9 um2
+     - 11,730.7 um2
+     - 11,844 um2
+   * - clock slew at TT
+     - 59.6 ps
+     - 26.4 ps
+     - 25.5 ps
+   * - static IR drop, VDD / VSS
+     - 1.34 / 1.29%
+     - not recorded
+     - 0.82 / 0.79%
+   * - flat setup at SS
+     - +28.2 ps
+     - +31.6 ps
+     - +27.5 ps
+   * - flat hold at SS / FF
+     - +30.7 / +10.8 ps
+     - +37.8 / +10.8 ps
+     - +33.4 / +10.4 ps
+   * - flat shift hold at FF
+     - +0.8 ps
+     - -9.8 ps
+     - +0.3 ps
+
+The top's ECO on layout H reached only +27.4 ps of setup against its aim
+of 40 ps. Its worst path is the adder chain into ``read_seq[9]`` again,
+this time behind an HB3xp67 hold cell of 80 ps at the head register, which
+the setup repair did not take out::
+
+   u_engine3.u_replay.g_bank[0].u_queue.head_seq[3]$_DFF_P_/QN  583.55
+   hold89449/Y (HB3xp67_ASAP7_75t_R)                             663.92
+   ...
+   u_engine3.u_packer.read_seq[9]$_SDFFE_PP0P_/D                1393.05
+                                                    27.48   slack (MET)
+
+Flat hold at FF is now bounded inside a partition, by the removal check
+from ``u_clock_switch.release_b_stage2`` to ``enable_b`` (+10.4 ps), the
+kind of path that also set release 1.2's +10.8 ps. Both flat figures are
+under release 1.2's by less than a picosecond, and both are listed.
+
+The project's own parts of that run passed, apart from flat timing's
+shift goal: both levels' layout and clock checks, scan shift through all
+44 chains, the reset check, both latencies on the routed netlist and the
+protocol models. The partition's rate switches with routed delays, which
+failed at FF on layout C, pass at SS and at FF (338 of 338 each). At FF the
+full-rate distortion at the switch output is now 1 ps, so the bench's
+steady-rate bound at half rate is 2 ps. On layout C it was 0 ps, which left
+a bound of 1 ps against the half-rate clock's 2 ps, so that bound rests on
+a figure that can round to zero and the check can fail again on another
+layout.
+The top's rate-switch simulation had not ended when this record was
+written.
+The power of the ``registers`` run, the nearest to no traffic, is
+155.43 mW on layout H, against 260.67 mW in release 1.2 (a copy of the
+top's sign-off configuration with that run as the power workload, ``signoff
+run --only power``).
+
 What is open
 ------------
 
-- The top cell area goal. Layout C is 11,730.7 um2 against 11,500 um2. Four
-  changes were tried for it, and the largest remaining parts are the repair
-  buffers that setup repair puts on long nets (893.9 um2 ``rebuffer``,
-  564.5 um2 design repair) and the hold cells at flop D pins fed from the
-  NoC input ports.
-- Flat shift hold at FF, three attempts: -9.8 ps (layout C), -1.1 ps
-  (layout E), +1.2 ps (layout F), against the +5 ps goal. The NoC outputs
-  limit it, their hold in shift counted from the mean over every register.
-- The frozen outline. Commit 351329f holds the core width of release 1.2,
-  and its floorplan stage on the current netlist gives 137.268 x 599.400 um
-  again. No layout has been built from it yet.
-- The setup margins of release 1.2: the partition's +12.1 ps (layout C) and
-  +12.9 ps (layout E) against +14.6 ps, the top's +19.5 ps (layout C,
-  sign-off) against +33.3 ps, on the RX FIFO crossing into the top, and
-  flat setup +23.6 ps (layout F) against +28.2 ps, with flat hold at FF
-  +8.2 ps against +10.8 ps.
-- The partition's rate switches with routed delays at FF, and the top's
-  rate-switch run, which needs a machine without other load.
-- The release itself: a clean-clone ``make signoff`` on a release commit,
-  the hand-off views and their read-back.
+- The release itself. Commit 094748a carries layout H with the partition's
+  budgets declared, and its clean-clone ``make signoff`` is still to be
+  made. ``make handoff`` on layout H, in the clone of 22a06fb, read back 98
+  of 98 findings.
+- The top cell area goal: 11,844 um2 on layout H, 11,730.7 um2 at best
+  (layout C), against 11,500 um2, after four changes. The largest remaining
+  parts are the repair buffers that setup repair puts on long nets and the
+  hold cells at flop D pins fed from the NoC input ports. The routed ECO's
+  hold margin of 12 ps added about 1,700 hold buffers.
+- Flat shift hold at FF against the +5 ps goal, after three attempts:
+  -9.8 ps (layout C), -1.1 ps (layout E), +1.2 ps (layout F), and +0.3 ps
+  on layout H. The NoC outputs limit it, their hold in shift counted from
+  the mean over every register.
+- Flat setup (+27.5 ps) and flat hold at FF (+10.4 ps) on layout H, under
+  release 1.2's +28.2 and +10.8 ps. The first is the packer's adder chain
+  behind a hold cell that the ECO did not remove, the second a removal
+  check in a partition's clock switch.

@@ -314,6 +314,56 @@ row.
      - not recorded
      - 0 (router)
      - 11,739
+   * - `power_area_recovery`_ (layout F, clean clone)
+     - ncb_port
+     - 6d7d58b
+     - sign-off (SIGNOFF PASS, 28 checks); run stopped there
+     - +12.9
+     - 0
+     - +5.6
+     - not recorded
+     - 0
+     - 5,479
+   * - `power_area_recovery`_ (layout G)
+     - ncb_top
+     - 0d2bcfb's ECO on layout F's routes
+     - GDS, flat timing, sign-off slack and gate-level runs only
+     - +47.6 (sign-off); +38.6 (flat)
+     - 0
+     - flat FF +10.8; sign-off shift FF +10.0
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `power_area_recovery`_ (layout G, clean clone)
+     - ncb_port
+     - c3aa258
+     - sign-off (SIGNOFF PASS, 28 checks); run stopped there
+     - +11.6
+     - 0
+     - +8.0
+     - not recorded
+     - 0
+     - 5,484
+   * - `power_area_recovery`_ (layout H, clean clone)
+     - ncb_port
+     - 22a06fb
+     - sign-off (SIGNOFF FAIL: sdc, on the budgets that 094748a declares)
+     - +22.8
+     - 0
+     - +10.1
+     - not recorded
+     - 0
+     - 5,450
+   * - `power_area_recovery`_ (layout H, clean clone)
+     - ncb_top
+     - 22a06fb
+     - sign-off (SIGNOFF FAIL: levels; open: slack, goals), own parts
+     - +37.7 (sign-off); +27.5 (flat)
+     - 0
+     - shift FF +8.2 (sign-off); flat FF +10.4; flat shift FF +0.3
+     - not recorded
+     - 0
+     - 11,844
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst

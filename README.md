@@ -23,50 +23,69 @@ Run records are in `runs/`.
 ## Status
 
 **Not signed off.** Release 1.2 (commit cf6194f) is the current release,
-and the table below gives its figures. `make signoff` ran on a clean clone
-of it in 2 h 59 min on four threads and gave SIGNOFF PASS for `ncb_port`,
-and SIGNOFF OPEN for `ncb_top`, with `slack` open on the six full and half
-lane-input hold rows alone. These are "tool:" rows: the command counts the
-lane budgets from the lane clock pins, which reach no register of the top's
-own, while flat timing across both levels, which sees the lane registers
-inside the partitions, meets hold there. Every one of the project's own
-parts passed, `make handoff` read back 98 of 98 views, and `make ci` passed
-on a clean clone. The records are `runs/closure_round5.rst`,
-`runs/closure_round4.rst` and `runs/closure_round3.rst`.
+and the target table below gives its figures. `make signoff` ran on a clean
+clone of it in 2 h 59 min on four threads and gave SIGNOFF PASS for
+`ncb_port`, and SIGNOFF OPEN for `ncb_top`, with `slack` open on the six
+full and half lane-input hold rows alone. These are "tool:" rows: the
+command counts the lane budgets from the lane clock pins, which reach no
+register of the top's own, while flat timing across both levels, which
+sees the lane registers inside the partitions, meets hold there. Every one
+of the project's own parts passed, `make handoff` read back 98 of 98 views,
+and `make ci` passed on a clean clone. The records are
+`runs/closure_round5.rst`, `runs/closure_round4.rst` and
+`runs/closure_round3.rst`.
 
-The tree after release 1.2 holds the work toward release 1.3, which recovers
-power and area at the top: a clock gate in front of every SRAM clock pin,
-scan chains stitched again by clock leaf once the tree is built, global
-placement that commits no buffers, and hold repair with the kit's hold cells.
-It is not released. Its figures come from layouts built from commit cbafb7c
-in a working build, not from a clean clone, and are recorded in
-`runs/power_area_recovery.rst`.
+Commit 094748a is the candidate for release 1.3, which recovers power and
+area at the top: a clock gate in front of every SRAM clock pin, scan chains
+stitched again by clock leaf once the tree is built, global placement that
+commits no buffers, hold repair with the kit's hold cells, routed ECO
+margins by mode, and partition budgets for the NoC inputs that the top
+drives from its registers. Its layout is that of commit 22a06fb, whose
+clean-clone `make signoff` gave the figures below
+(`runs/power_area_recovery.rst`). 094748a adds only the partition's
+sign-off budgets for those inputs, whose absence failed the partition's
+`sdc` check in that run. `make handoff` in that clone built the hand-off
+views and read back 98 of 98 findings. The candidate's own clean-clone run
+is still to be made, so it is not released.
 
-| Release 1.3 goal | Release 1.2 | Goal | Commit cbafb7c | State |
+| Release 1.3 goal | Release 1.2 | Goal | Layout of 22a06fb | State |
 |---|---|---|---|---|
-| `power_mw` at the workload (estimate, typical-only SRAM views) | 273.49 mW | at most 230 mW | 199.76 mW (top's own 63.84 mW) | met |
-| Power of the `registers` run, the nearest to no traffic | 260.67 mW | none | 156.19 mW | |
-| Top `cell_area_um2` | 12,604.9 um2 | at most 11,500 um2 | 11,730.7 um2 | open |
-| Flat shift hold at FF | +0.8 ps | at least +5 ps | -9.8 ps (lane-to-ring synchronizers in the partitions); +1.2 ps at 3c84e21 after three attempts, limited by the NoC outputs | open |
-| Top clock slew at TT | 59.6 ps | at most 55 ps | 26.4 ps | met |
+| `power_mw` at the workload (estimate, typical-only SRAM views) | 273.49 mW | at most 230 mW | 199.04 mW | met |
+| Power of the `registers` run, the nearest to no traffic | 260.67 mW | none | 155.43 mW | |
+| Top `cell_area_um2` | 12,604.9 um2 | at most 11,500 um2 | 11,844 um2 (best 11,730.7 um2, layout C) | open after four changes |
+| Flat shift hold at FF | +0.8 ps | at least +5 ps | +0.3 ps (best +1.2 ps, 3c84e21), limited by the NoC outputs | open after three attempts |
+| Top clock slew at TT | 59.6 ps | at most 55 ps | 25.5 ps | met |
 
-The release also keeps every margin of release 1.2, and this layout does
-not yet. The partition's sign-off gives SIGNOFF PASS (27 checks) with setup
-+12.1 ps against +14.6 ps. The top's sign-off gives SIGNOFF FAIL: setup
-+19.5 ps against +33.3 ps (a partition RX FIFO output into the top's RX
-entry), hold in shift at FF -1.6 ps at one endpoint, the die 82,310.8 um2
-against the frozen outline's 82,300 um2 (the floorplan sized it from the
-new netlist; commit 351329f holds the frozen width again, and its
-floorplan gives 137.268 x 599.400 um, but that layout has not been built
-further), the cell area goal, and two gate-level runs from one random
-start, which the record traces to the compiled simulation model losing the
-first noc_clk edge ("tool:" rows). Flat timing fails in shift at FF, the
-partition's rate switches with routed delays fail the bench's steady-rate
-check at FF, and the top's rate-switch simulation ran out of time on a
-loaded machine. All of these stand in `signoff/pending`. On the layout
-of commit 3c84e21, with larger shift repair margins, flat timing passes in
-every mode and corner (shift hold +1.2 ps at FF, full setup +23.6 ps at SS).
-Sign-off and the netlist simulations were not run on it.
+Release 1.3 also keeps the timing margins of release 1.2. On the layout of
+22a06fb the partition and the top hold theirs, and flat timing misses two
+by less than a picosecond. Both are listed in `signoff/pending` with their
+causes.
+
+| Kept figure | Release 1.2 | Layout of 22a06fb | State |
+|---|---|---|---|
+| Partition setup, hold | +14.6 ps, +6.3 ps | +22.8 ps, +10.1 ps | held |
+| Top setup; shift hold at FF | +33.3 ps; +4.6 ps | +37.7 ps; +8.2 ps | held |
+| Flat setup | +28.2 ps | +27.5 ps (+38.6 ps on a working build of 0d2bcfb) | missed by 0.7 ps |
+| Flat hold, SS / FF | +30.7 / +10.8 ps | +33.4 / +10.4 ps | FF missed by 0.4 ps |
+| Mutants caught, partition / top | 29 / 26 of 30 | 29 / 26 of 30 | held |
+| Gate-level runs, equivalence, scan shift (44 chains), reset check | pass | pass | held |
+
+The partition's sign-off in that run failed only its `sdc` check, on the
+budgets that 094748a declares, and so the top's `levels` check failed with
+it. Apart from that the partition passed 27 checks, and the top passed 27
+with `slack` open on the six lane-input "tool:" rows and `goals` open on the
+cell area. The two gate-level runs from one random start that failed on
+layout C pass on this layout, from every start, and their rows are gone.
+The project's own parts of that run: layout and clock figures of both
+levels (40 and 29 checks), scan shift through 8 and 44 chains, the reset
+check (6,136 samples), the partition's rate switches in zero delay and with
+routed delays at SS and FF (338 each, shortest phase 0.988 ns at SS at the
+switch output, within 1 ns less the duty distortion measured there), both
+latencies on the routed netlist (15.25 and 28.0 ns at full rate, 24.75 and
+48.0 ns at half) and the five protocol model runs pass. Flat timing fails
+on its shift goal alone.
+The top's rate-switch simulation had not ended when these figures were
+recorded.
 
 The table below gives the figures of the release 1.2 run unless a row names
 another run.
