@@ -409,7 +409,8 @@ partition's flow then read setup +21.7 ps at SS and hold +12.9 ps at FF,
 against +11.8 and +6.8 ps.
 
 Layout H is the layout of commit 22a06fb. Its clean-clone ``make signoff``
-ran on four threads. The partition's sign-off read setup
+ran in 3 h 18 min on four threads and ended with
+"make signoff: failed: signoff-port signoff-top flat-timing". The partition's sign-off read setup
 +22.8 ps and hold +10.1 ps, with 5,450.0 um2 of cells and 11.80 mW, but
 failed its ``sdc`` check, because the budgets that the partition's sign-off
 configuration declares for those pins still asked for 750 ps outside::
@@ -498,9 +499,9 @@ full-rate distortion at the switch output is now 1 ps, so the bench's
 steady-rate bound at half rate is 2 ps. On layout C it was 0 ps, which left
 a bound of 1 ps against the half-rate clock's 2 ps, so that bound rests on
 a figure that can round to zero and the check can fail again on another
-layout.
-The top's rate-switch simulation had not ended when this record was
-written.
+layout. The top's rate switches in zero delay, which
+ran out of time on a loaded machine on layout C, pass (1,352 of 1,352,
+shortest phase 1.000 ns).
 The power of the ``registers`` run, the nearest to no traffic, is
 155.43 mW on layout H, against 260.67 mW in release 1.2 (a copy of the
 top's sign-off configuration with that run as the power workload, ``signoff

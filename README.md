@@ -41,7 +41,7 @@ stitched again by clock leaf once the tree is built, global placement that
 commits no buffers, hold repair with the kit's hold cells, routed ECO
 margins by mode, and partition budgets for the NoC inputs that the top
 drives from its registers. Its layout is that of commit 22a06fb, whose
-clean-clone `make signoff` gave the figures below
+clean-clone `make signoff` (3 h 18 min on four threads) gave the figures below
 (`runs/power_area_recovery.rst`). 094748a adds only the partition's
 sign-off budgets for those inputs, whose absence failed the partition's
 `sdc` check in that run. `make handoff` in that clone built the hand-off
@@ -83,9 +83,8 @@ routed delays at SS and FF (338 each, shortest phase 0.988 ns at SS at the
 switch output, within 1 ns less the duty distortion measured there), both
 latencies on the routed netlist (15.25 and 28.0 ns at full rate, 24.75 and
 48.0 ns at half) and the five protocol model runs pass. Flat timing fails
-on its shift goal alone.
-The top's rate-switch simulation had not ended when these figures were
-recorded.
+on its shift goal alone. The top's rate switches in zero delay pass too
+(1,352 of 1,352, shortest phase 1.000 ns). The run took 3 h 18 min.
 
 The table below gives the figures of the release 1.2 run unless a row names
 another run.
