@@ -84,7 +84,7 @@ switch output, within 1 ns less the duty distortion measured there), both
 latencies on the routed netlist (15.25 and 28.0 ns at full rate, 24.75 and
 48.0 ns at half) and the five protocol model runs pass. Flat timing fails
 on its shift goal alone. The top's rate switches in zero delay pass too
-(1,352 of 1,352, shortest phase 1.000 ns). The run took 3 h 18 min.
+(1,352 of 1,352, shortest phase 1.000 ns).
 
 The table below gives the figures of the release 1.2 run unless a row names
 another run.
