@@ -21,6 +21,10 @@ module lane_deskew #(
   output logic         out_of_range
 );
 
+  // A spread of four words can't be told from one of the other sign, because
+  // markers repeat every eight words, so three is the most we take.
+  localparam int MAX_SPREAD = DESKEW_DEPTH - 1 < 3 ? DESKEW_DEPTH - 1 : 3;
+
   logic [DESKEW_DEPTH-1:0][255:0] history;
   logic [DESKEW_DEPTH-1:0][3:0]   marker_history;
 
@@ -118,7 +122,7 @@ module lane_deskew #(
         if (window[3]) begin
           window     <= '0;
           best_valid <= 1'b0;
-          if (best_valid && best_max < 3'(DESKEW_DEPTH)) begin
+          if (best_valid && best_max <= 3'(MAX_SPREAD)) begin
             deskewed     <= 1'b1;
             out_of_range <= 1'b0;
             for (int lane = 0; lane < 4; lane++) begin

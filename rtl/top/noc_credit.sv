@@ -14,9 +14,11 @@ module noc_credit (
 );
 
   logic [7:0] grant;
+  logic [7:0] granted_last;
 
   for (genvar vc = 0; vc < 8; vc++) begin : g_vc
     logic [5:0] held;
+    logic [5:0] spendable;
     logic [7:0] grantable;
     logic [5:0] dequeued;
     logic [5:0] count;
@@ -26,7 +28,7 @@ module noc_credit (
     assign count = entry_credit[6*vc +: 6];
     assign increase = count - dequeued;
     assign held_after_spend = held - {5'd0, spend[vc]};
-    assign credit_held[vc] = held != 6'd0;
+    assign credit_held[vc] = spendable != 6'd0;
 
     // grantable is a two's complement count
     assign grant[vc] = link_up & ~grantable[7] & (grantable != 8'd0) & ~restart;
@@ -37,6 +39,18 @@ module noc_credit (
         held <= 6'd0;
       end else begin
         held <= held_after_spend + {5'd0, grant[vc]};
+      end
+    end
+
+    // A grant on the pins in cycle c pays for a flit on the pins from cycle
+    // c+1, which ingress checks in cycle c+2. A flit sampled at the grant's
+    // launch edge or the next one must not see it, so a grant counts here two
+    // edges after its launch.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        spendable <= 6'd0;
+      end else begin
+        spendable <= spendable - {5'd0, spend[vc]} + {5'd0, granted_last[vc]};
       end
     end
 
@@ -61,8 +75,10 @@ module noc_credit (
   always_ff @(posedge clk) begin
     if (rst) begin
       noc_in_credit <= 8'd0;
+      granted_last <= 8'd0;
     end else begin
       noc_in_credit <= grant;
+      granted_last <= noc_in_credit;
     end
   end
 
