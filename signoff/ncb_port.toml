@@ -142,7 +142,7 @@ reason = "CONTROL bits into the lane side and both clock switch branches"
 [[crossing]]
 scheme = "static"
 from = ["u_registers.replay_timer"]
-reason = "REPLAY_TIMER is written only while CONTROL.link_enable is 0, and the lane side stays in reset until link_enable has passed its synchronizer"
+reason = "REPLAY_TIMER enters the lane side unsynchronized and can change under a running link on a software write or a ring reset. A value torn for one lane cycle can start one replay early or late, or end the up timeout early and cost a retrain, which the interface accepts."
 
 [[crossing]]
 scheme = "synchroniser"

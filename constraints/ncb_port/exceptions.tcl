@@ -56,9 +56,11 @@ bound_crossing 2000 -from [get_cells ${prefix}u_registers.link_enable*] -to [get
 bound_crossing 2000 -from [get_cells ${prefix}u_registers.rate*] -to [get_cells "${prefix}u_clock_switch.u_sync_a.stage1* ${prefix}u_clock_switch.u_sync_b.stage1* ${prefix}u_clock_switch.u_sync_lane.stage1*"]
 
 # REPLAY_TIMER
-# The value enters the lane domain with no synchronizer. It is written only
-# while the link is disabled and the lane side is held in reset, so it is
-# static whenever rx_link reads it. The bound only keeps the wires short.
+# The value enters the lane domain with no synchronizer. It can change under
+# a running link, on a software write or when a ring reset reloads it, and a
+# value torn for one lane cycle can start one replay early or late or end the
+# up timeout early and cost a retrain, which the interface accepts. The bound
+# only keeps the wires short.
 bound_crossing 2000 -from [get_cells ${prefix}u_registers.replay_timer*] -to [get_cells ${prefix}u_rx_link.*]
 
 # Status and event counters into ring_clk
