@@ -82,7 +82,8 @@ Top ports
 
 Egress starts with no NoC credits. The downstream NoC grants them with
 ``pN_noc_out_credit`` after reset, and egress sends a flit on a VC only while
-it holds a credit for it.
+it holds a credit for it. The downstream NoC may hold at most 255 credits per
+VC granted to egress and not yet used.
 
 NoC transfers
 ~~~~~~~~~~~~~
@@ -97,8 +98,12 @@ number and sets the port's ingress overflow bit in NOC_STATUS.
 Egress sends at most one flit per cycle. Flits of one VC leave in the order in
 which they entered the far end's ingress, each exactly once and with its VC
 and last bit, as long as neither end has had a NoC restart in between. The
-order between VCs is free, but a VC that has a flit waiting and a credit is
-served within eight noc_clk cycles. A credit received on
+order between VCs is free. Egress picks one VC per cycle, in round-robin order
+among those with a flit waiting and a credit, so such a VC is picked after at
+most seven flits of other VCs. A picked flit reaches the pins a fixed time
+later. For a lone flit waiting on VC ``v``, a credit on
+``pN_noc_out_credit[v]`` in cycle ``c`` puts the flit on
+``pN_noc_out_valid`` in cycle ``c+5``. A credit received on
 ``pN_noc_out_credit[v]`` may be used from the next cycle on.
 
 ``pN_lane_rx_data`` is sampled at every rising edge of the port's lane_clk,
@@ -303,7 +308,8 @@ read of an unused address returns 0.
      - CONTROL
      - RW
      - 0x0002
-     - [0] rate: 0 lane_clk_a (full), 1 lane_clk_b (half); [1] link enable
+     - [0] rate: 0 lane_clk_a (full), 1 lane_clk_b (half); [1] link enable;
+       [15:2] read 0, writes ignored
    * - 0x01
      - REPLAY_TIMER
      - RW
@@ -326,12 +332,15 @@ read of an unused address returns 0.
      - REPLAYS
      - RO
      - 0
-     - replays started, wrapping
+     - replays started, including the one at a link-up after a retrain
+       without a restart, but not the end of a training with a restart;
+       wrapping
    * - 0x05
      - RETRAINS
      - RO
      - 0
-     - trainings entered from the up state, wrapping
+     - trainings entered from the up state, wrapping. A ring reset clears
+       the counters, and a retrain that it causes is not counted.
    * - 0x07
      - ID
      - RO
@@ -398,8 +407,10 @@ sees only whole flits with good CRCs.
        discarded, ``pN_noc_out_credit`` not counted, ``port_rst`` high at
        every partition
      - ``pN_noc_out_credit`` is counted from edge 5 (edge 4 either), also
-       while ``port_rst`` is still high. ``port_rst`` falls when the port's
-       handshake has ended. Credits are granted upstream once the link is up.
+       while ``port_rst`` is still high. Ingress flits are discarded without
+       setting the overflow bit until ``port_rst`` falls. ``port_rst`` falls
+       when the port's handshake has ended. Credits are granted upstream once
+       the link is up.
    * - ``pN_lane_rst_n``
      - ``pN_lane_tx_data`` at 0, ``pN_lane_rx_data`` ignored, ``link_up`` of
        port N low
@@ -453,10 +464,12 @@ Where requests meet
    * - REPLAY_TIMER
      - write while flits are unacknowledged
      - The lane domain reads the register without a synchronizer, so it
-       should be written while CONTROL.link enable is 0. A write while the
-       link is up can compare a running count with a mix of the old and new
-       bits for one cycle, which at worst starts one replay early or late.
-       That costs bandwidth only, because the far end drops duplicates.
+       should be written while CONTROL.link enable is 0. A ring reset also
+       reloads it, which can happen under a running link. In either case the
+       lane side can compare its replay timer and its up timeout with a mix
+       of the old and new bits for one cycle. A torn value can start one
+       replay early or late, which costs bandwidth only because the far end
+       drops duplicates, or end the up timeout early and cost a retrain.
    * - NOC_STATUS[11:8]
      - overflow and NoC reset in one cycle
      - The reset wins.

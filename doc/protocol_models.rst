@@ -479,7 +479,8 @@ Other decisions
 Two further decisions are taken by the message model where the
 specification is silent. Applying a far restart also clears the receiver's
 nak state, because the numbering starts again at 0. The replay at the end of
-a training with a restart sets the nak filter to 0, like any other replay.
+a training with a restart leaves the nak filter clear, unlike the replays
+that a nak or the timer starts.
 
 Planted bugs
 ------------

@@ -240,7 +240,8 @@ skew that can be removed is ``DESKEW_DEPTH - 1`` words, and at most 3 words,
 because markers repeat every eight words and a skew of four words can't be
 told from one of the other sign. At the chosen depth of 2 that is one word,
 which is 2 ns at full rate and 4 ns at half rate. A larger skew keeps the port in
-training and is shown in its status register.
+training and is shown in its status register. The port keeps measuring and
+comes up by itself once the skew is within range.
 The marker word leaving the deskew unit is word 0 of a flit, and framing
 alternates word 0 and word 1 from there.
 
@@ -408,7 +409,8 @@ far end's free slots less the credits that its upstream NoC still holds.
 
 A restart loses the flits that the far end had accepted from its NoC and not
 yet had acknowledged, and the flits in the restarting end's own buffers.
-Flits that the far end had acknowledged are delivered.
+Flits that the far end had acknowledged are delivered. Flits that leave the
+lane side before the restart request reaches it are delivered by the far end.
 
 With NoC resets at both ends close together, an end can go up on its own
 restart before the far end's restart markers reach it. It then drops, applies
@@ -564,6 +566,12 @@ the far end runs at the same rate. If the old source has already stopped, the
 switch releases it after 16 ring_clk cycles without an edge, and completes
 whether the stopped clock rests high or low.
 
+If the new source does not run yet, lane_clk stops until it does. This
+happens after CONTROL.rate names a source that is not running, or after a
+ring reset at half rate with lane_clk_a stopped. The lane domain, its status
+bits, ``link_up`` and the TX lanes keep their last state until then, and the
+link drops to training once the new source runs. Nothing is lost.
+
 Resets
 ~~~~~~
 
@@ -586,7 +594,7 @@ no asynchronous reset.
        every FIFO and of ``credit_sync``), the NoC engines, the overflow
        bits of NOC_STATUS
      - lane_clk_b
-     - 12 ns
+     - 12 ns, and longer than a flit's flight over the channel and back
    * - ``pN_lane_rst_n``
      - the physical layer of port N (alignment, deskew, framing, CRC, the TX
        pipeline, training) and its restart number
@@ -606,11 +614,16 @@ reset is given in the *Rinkite-NCB interface* document.
 
 A synchronizer sees a reset only while its clock runs. At power-up the lane
 clock switch starts lane_clk only after the ring registers hold their reset
-values, which takes up to 40 ns from the start of the ring reset (three
-ring_clk cycles for the ring synchronizer, then the enables of the switch in
-both source domains). Each ``pN_lane_rst_n`` and ``noc_rst_n`` must
-therefore stay low at power-up until at least 52 ns after ``ring_rst_n`` has
-gone low, the 40 ns and then their own 12 ns. ``noc_rst_n`` waits too,
+values and the branch of lane_clk_b is known to be closed. When lane_clk_b
+does not run, its branch can keep its power-up state until the stopped-source
+release closes it, so the time counts from the rise of ``ring_rst_n``, since
+a ring reset may be held long. It takes three ring_clk cycles for the ring
+synchronizer (15 ns), 17 ring_clk cycles for the release of the source that
+never ran (85 ns), and up to four lane_clk_a cycles for the synchronizer and
+enable of branch a and the first gated edge (8 ns), 108 ns in all. Each
+``pN_lane_rst_n`` and ``noc_rst_n`` must therefore stay low at power-up until
+at least 120 ns after ``ring_rst_n`` has risen, the 108 ns and then their own
+12 ns. ``noc_rst_n`` waits too,
 because the NoC reset handshake needs the lane side of each port to answer,
 and a handshake that starts before lane_clk runs can hold the power-up state
 of both sides. Later resets need only their minimum, as long as lane_clk runs.
@@ -682,12 +695,13 @@ of its destination clock, two stages and up to one cycle of phase.
      - 36 / 64 ns (14 lane + 8 noc)
 
 The margins are 9 and 15 ns for the credit return and 5 and 9 ns for the
-replay. The credit return is measured from the noc_clk edge at which egress
-sends a flit (``pN_noc_out_valid``) to the lane_clk edge at which
-``pN_lane_tx_data`` carries word 0 of the first link flit whose credit field
-counts it. The replay latency is measured from the lane_clk edge that delivers
-word 1 of the flit carrying the nak on ``pN_lane_rx_data`` to the lane_clk edge
-at which ``pN_lane_tx_data`` carries word 0 of the first replayed link flit.
+replay. The credit return is measured from the noc_clk edge that launches
+``pN_noc_out_valid`` with the flit to the lane_clk edge that launches word 0
+of the first link flit whose credit field counts it onto
+``pN_lane_tx_data``. The replay latency is measured from the lane_clk edge at
+which the port samples word 1 of the flit carrying the nak from
+``pN_lane_rx_data`` to the lane_clk edge that launches word 0 of the first
+replayed link flit onto ``pN_lane_tx_data``.
 Both are taken with zero lane skew, and the testbench sweeps the phases of
 the clocks against each other.
 
