@@ -296,19 +296,6 @@ module ncb_port_skew_tb;
       .ingress_overflow(ingress_overflow[p])
     );
 
-    // The agent spends a credit at the falling edge at which it first sees
-    // it, which is still the grant's own cycle. The interface allows a
-    // credit to be spent from the next cycle on, and ingress discards a flit
-    // sent earlier, so the agent is shown every grant one cycle late. In a
-    // NoC reset it sees the pins themselves, for its reset checks.
-    logic [7:0] credit_late = '0;
-    logic [7:0] agent_credit;
-
-    always @(posedge noc_clk)
-      credit_late <= noc_in_credit[p];
-
-    assign agent_credit = noc_rst_n ? credit_late : noc_in_credit[p];
-
     ncb_noc_agent #(.PORT(p)) agent (
       .noc_clk   (noc_clk),
       .noc_rst_n (noc_rst_n),
@@ -316,7 +303,7 @@ module ncb_port_skew_tb;
       .in_data   (noc_in_data[p]),
       .in_vc     (noc_in_vc[p]),
       .in_last   (noc_in_last[p]),
-      .in_credit (agent_credit),
+      .in_credit (noc_in_credit[p]),
       .out_valid (noc_out_valid[p]),
       .out_data  (noc_out_data[p]),
       .out_vc    (noc_out_vc[p]),
