@@ -180,9 +180,9 @@ if {$mode ne "shift"} {
     }
   }
 } else {
-  # In shift scan_clk runs through every tree at once, and hold between the
-  # trees is repaired in the flow. The specification sets no skew for this
-  # mode, so each tree's spread is shown and not judged.
+  # In shift scan_clk runs through every tree at once. It is one domain, so
+  # the 80 ps holds over all of them, and each tree's own spread is shown
+  # beside it.
   set trees [dict create]
   dict for {name entries} $measured {
     foreach entry $entries {
@@ -199,8 +199,9 @@ if {$mode ne "shift"} {
   if {[dict size $trees] > 0} {
     lassign [spread [concat {*}[dict values $trees]]] count low high skew
     note [format "%-56s %9d %9.1f %9.1f %9.1f" "all trees" $count $low $high $skew]
+    result [format "scan_clk skew %.1f ps over every tree, limit %.0f" $skew $skew_limit] \
+      [expr {$skew > $skew_limit}] [list [format "late arrivals from %.1f to %.1f ps" $low $high]]
   }
-  note "shift: skew per tree reported, not judged (no skew target for shift)"
 }
 
 note "not judged here: noc_clk insertion (600 ps) and skew across levels (100 ps),"

@@ -437,7 +437,8 @@ if {[dict size $unreached]} {
 }
 judge [expr {$unclocked == 0}] "registers without a clock: $unclocked"
 
-# Targets from the specification's clock tree table
+# Targets from the specification's clock tree table. scan_clk has a skew
+# target and no insertion limit.
 set targets {}
 if {$mode in {full half}} {
   dict set targets noc_clk {600 100}
@@ -445,6 +446,8 @@ if {$mode in {full half}} {
     regexp {(\d+)$} $instance -> number
     dict set targets p${number}_lane_clk {420 80}
   }
+} else {
+  dict set targets scan_clk {- 80}
 }
 
 proc statistics {samples} {
@@ -475,7 +478,9 @@ foreach name $clock_names {
     lassign [dict get $targets $name] insertion_limit skew_limit
     set target "$insertion_limit/$skew_limit"
     dict set clock_summary $name [list $high $skew]
-    judge [expr {$high <= $insertion_limit}] [format "%s insertion %.1f ps, at most %d ps" $name $high $insertion_limit]
+    if {$insertion_limit ne "-"} {
+      judge [expr {$high <= $insertion_limit}] [format "%s insertion %.1f ps, at most %d ps" $name $high $insertion_limit]
+    }
     judge [expr {$skew <= $skew_limit}] [format "%s skew %.1f ps, at most %d ps" $name $skew $skew_limit]
   }
   note [format "%-16s %-8s %9d %8.1f %8.1f %8.1f %8.1f %9.1f %11s" $name all $count $low $mean $high $skew $late $target]
