@@ -180,9 +180,10 @@ if {$mode ne "shift"} {
     }
   }
 } else {
-  # In shift scan_clk runs through every tree at once. It is one domain, so
-  # the 80 ps holds over all of them, and each tree's own spread is shown
-  # beside it.
+  # In shift scan_clk runs through every tree at once. Each tree's spread is
+  # judged here against the 80 ps. The spread over all trees of a partition
+  # depends on when the top's trees reach its pins, so the whole domain is
+  # judged in flat timing.
   set trees [dict create]
   dict for {name entries} $measured {
     foreach entry $entries {
@@ -195,12 +196,12 @@ if {$mode ne "shift"} {
   dict for {tree arrivals} $trees {
     lassign [spread $arrivals] count low high skew
     note [format "%-56s %9d %9.1f %9.1f %9.1f" $tree $count $low $high $skew]
+    result [format "%s: skew %.1f ps, limit %.0f" $tree $skew $skew_limit] \
+      [expr {$skew > $skew_limit}] [list [format "late arrivals from %.1f to %.1f ps" $low $high]]
   }
   if {[dict size $trees] > 0} {
     lassign [spread [concat {*}[dict values $trees]]] count low high skew
     note [format "%-56s %9d %9.1f %9.1f %9.1f" "all trees" $count $low $high $skew]
-    result [format "scan_clk skew %.1f ps over every tree, limit %.0f" $skew $skew_limit] \
-      [expr {$skew > $skew_limit}] [list [format "late arrivals from %.1f to %.1f ps" $low $high]]
   }
 }
 
