@@ -1011,6 +1011,10 @@ Clock trees
      -
      - 80 ps
      - 250 ps
+   * - scan_clk, in shift
+     -
+     - 80 ps over the registers of both levels
+     - 500 ps
 
 The port register limit is 5% of the clock's period. The noc_clk tree starts
 at the test mux, which sits beside the ``noc_clk`` port in the middle of the
