@@ -37,6 +37,14 @@ top = "ncb_pair_tb"
 files = ["model/ncb_model_pkg.sv", "tb/pair/ncb_pair_pkg.sv", "tb/pair/ncb_pair_agent.sv", "tb/pair/ncb_pair_channel.sv", "tb/pair/ncb_pair_tb.sv"]
 plusargs = ["+test=reset_a +seed=1", "+test=reset_a_half +seed=2", "+test=second_reset_before_header +seed=3", "+test=restart_answered_earlier +seed=4", "+test=both_ends +seed=5 +verilator+rand+reset+2"]
 
+# Port 0 with its own upstream model, looped to port 1. Uncredited flits on one
+# VC around its ingress grants must be dropped, also at a grant's launch edge,
+# and the upstream must still hold as many credits as the bridge counts
+[[extra_bench]]
+top = "ncb_credit_tb"
+files = ["model/ncb_model_pkg.sv", "tb/ncb_bench_pkg.sv", "tb/ncb_noc_agent.sv", "tb/ncb_lane_channel.sv", "tb/credit/ncb_credit_tb.sv"]
+plusargs = ["+test=credit_rule +seed=1", "+test=credit_rule +seed=2", "+test=credit_rule +seed=3"]
+
 # Macros
 [[macro]]
 name = "fakeram_256x128"
