@@ -20,6 +20,7 @@ SIM := $(SIM_TOOL) sim
 SIM_FLAGS := --seed 1
 SIM_VERILATE := $(SIM_TOOL) verilate
 run_bench = tools/bench.sh
+run_side_bench = tools/side_bench.sh
 
 # equivalence of the stitched netlist, which the flow writes to
 # build/LEVEL/equiv/in/net.v, against the RTL

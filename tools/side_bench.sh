@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
-# Runs of the two-bridge testbench (tb/pair) on the RTL in the simulator, in four states.
-# Usage: tools/pair_bench.sh OUT_DIR [PLUSARGS_FILTER]
+# Runs of a testbench of its own folder (files.f, runs.txt) on the RTL in the simulator, in four states.
+# Usage: tools/side_bench.sh BENCH_DIR TOP OUT_DIR [PLUSARGS_FILTER]
 set -uo pipefail
-out=${1:-build/pair_bench/sim}
-filter=${2:-}
+bench_dir=$1
+top=$2
+out=$3
+filter=${4:-}
 mkdir -p "$out"
 
-python3 - "$out" <<'PY'
+python3 - "$out" "$bench_dir" <<'PY'
 import json, sys
 out = sys.argv[1]
 design = json.load(open('design.json'))
-bench = [line.strip() for line in open('tb/pair/files.f') if line.strip()]
+bench = [line.strip() for line in open(f'{sys.argv[2]}/files.f') if line.strip()]
 files = design['files'] + ['rtl/macro_models/fakeram_256x128.v',
                            'rtl/macro_models/fakeregfile_128x64.v',
                            'sim/kit_cells.sv'] + bench
@@ -33,7 +35,7 @@ while read -r plusargs; do
         seed=$(echo "$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
         start="--two-state=random:${seed:-1} --two-state-module ncb_top" ;;
     esac
-    timeout 1200 poppy sim -f "$out/files.f" --top ncb_pair_tb --timescale 1ns/1ps --threads 1 --seed 1 \
+    timeout 1200 poppy sim -f "$out/files.f" --top "$top" --timescale 1ns/1ps --threads 1 --seed 1 \
         $start $args +period_ns=$period > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && grep -v '^\s*$' "$log" | tail -n 1 | grep -q '^BENCH PASS' \
@@ -44,7 +46,7 @@ while read -r plusargs; do
         echo "FAIL $name (exit $status, $log)"
         failed=$((failed + 1))
     fi
-done < tb/pair/runs.txt
+done < "$bench_dir/runs.txt"
 
-echo "pair bench: $passed passed, $failed failed"
+echo "$top: $passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]
