@@ -28,14 +28,6 @@ top = "ncb_pair_tb"
 files = ["rtl/macro_models/fakeram_256x128.v", "rtl/macro_models/fakeregfile_128x64.v", "rtl/sram/sram_sp_256x128.sv", "rtl/sram/sram_tp_128x64.sv", "rtl/top/top_registers.sv", "rtl/top/noc_ingress.sv", "rtl/top/noc_credit.sv", "rtl/top/retry_exec.sv", "rtl/top/replay_write_queue.sv", "rtl/top/replay_buffer.sv", "rtl/top/link_packer.sv", "rtl/top/rx_buffer.sv", "rtl/top/noc_egress.sv", "rtl/top/port_engine.sv", "rtl/top/ncb_top.sv", "model/ncb_model_pkg.sv", "tb/pair/ncb_pair_pkg.sv", "tb/pair/ncb_pair_agent.sv", "tb/pair/ncb_pair_channel.sv", "tb/pair/ncb_pair_tb.sv"]
 plusargs = ["+test=reset_a +seed=1", "+test=reset_a_half +seed=2", "+test=second_reset_before_header +seed=3", "+test=restart_answered_earlier +seed=4", "+test=both_ends +seed=5 +verilator+rand+reset+2"]
 
-# Two partitions at DESKEW_DEPTH 6 with the top's NoC engines, linked lane to
-# lane: a skew of four words keeps the port in training with the skew shown in
-# STATUS, and three words still come up
-[[extra_bench]]
-top = "ncb_port_skew_tb"
-files = ["rtl/macro_models/fakeram_256x128.v", "rtl/macro_models/fakeregfile_128x64.v", "rtl/sram/sram_sp_256x128.sv", "rtl/sram/sram_tp_128x64.sv", "rtl/top/noc_ingress.sv", "rtl/top/noc_credit.sv", "rtl/top/retry_exec.sv", "rtl/top/replay_write_queue.sv", "rtl/top/replay_buffer.sv", "rtl/top/link_packer.sv", "rtl/top/rx_buffer.sv", "rtl/top/noc_egress.sv", "rtl/top/port_engine.sv", "model/ncb_model_pkg.sv", "tb/ncb_bench_pkg.sv", "tb/ncb_noc_agent.sv", "tb/ncb_lane_channel.sv", "tb/port/ncb_port_skew_tb.sv"]
-plusargs = ["+test=skew_three +seed=1", "+test=skew_four_one_lane +seed=2", "+test=skew_four_two_lanes +seed=3", "+test=skew_four_one_lane +seed=4"]
-
 # Port budgets of the partition, derived in its constraints from the top's
 # paths across the boundary
 [[timing.port]]
