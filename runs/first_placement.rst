@@ -46,7 +46,6 @@ reason, and time them in shift mode only.
 The synthesized sizes were well above plan. The partition gave 29,427 to
 31,840 cells for ``DESKEW_DEPTH`` 2 to 6, so the depth was set to 2, nearest
 the planned 26,000. The top gave 45,942 cells of its own against a planned
-28,000, which the size check still allows (1.5 times the specification's
-34,000).
+28,000.
 
 Not run: clock trees, routing, extraction and sign-off timing.

@@ -71,7 +71,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set clocks_register 0
   foreach load [[$output getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [[$load getInst] isSequential]} {
+    if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
       set clocks_register 1
     }
   }
