@@ -71,11 +71,6 @@ export PORT_BUFFER := BUFx2_ASAP7_75t_R
 export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 export CTS_ROOT_DELAY := noc_clk:3 ring_clk:8
 
-# Tree buffers by which the clock inverters of falling-edge registers (the
-# clock switch's live flops) are hung higher, to bring their falling edge
-# level with the rising edge at the other registers
-export CTS_FALLING_LIFT := 2
-
 # views for the top: the shift latency behind each clock pin at these corners
 export SHIFT_LATENCY_CORNERS := slow fast
 

@@ -44,56 +44,6 @@ foreach pair $::env(CTS_ROOT_DELAY) {
   }
 }
 
-# Falling-edge registers
-# A register on the falling edge takes its clock through an inverter beside
-# it. At SS a falling edge crosses a deep tree about 50 ps later than a
-# rising one, which made the clock switch's live flops the latest registers
-# of scan_clk in shift by that much. Their inverters are hung the given
-# number of tree buffers higher.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-set lifted 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {$::env(CTS_FALLING_LIFT) == 0 || ![string match INV* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set input [$inst findITerm A]
-  if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
-    continue
-  }
-  set clocks_register 0
-  foreach load [[$output getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
-      set clocks_register 1
-    }
-  }
-  if {!$clocks_register} {
-    continue
-  }
-  set net [$input getNet]
-  for {set level 0} {$level < $::env(CTS_FALLING_LIFT)} {incr level} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$net ne [$input getNet]} {
-    $input disconnect
-    $input connect $net
-    incr lifted
-  }
-}
-puts "falling-edge clock inverters lifted: $lifted"
-
 source $::env(FLOW_DIR)/scripts/scan_restitch.tcl
 
 detailed_placement
