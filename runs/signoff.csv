@@ -31,11 +31,11 @@ ncb_top,core_area_um2,80724.2
 ncb_top,die_area_um2,82310.8
 ncb_top,excepted_endpoints,11912
 ncb_top,exceptions,24
-ncb_top,hold_slack_ns,-0.130309
+ncb_top,hold_slack_ns,-0.144095
 ncb_top,max_delays_ns,22
 ncb_top,period_ns,1
 ncb_top,power_mw,199.761
-ncb_top,setup_slack_ns,0.047628
-ncb_top,synth_cells,41759
+ncb_top,setup_slack_ns,0.009148
+ncb_top,synth_cells,43520
 ncb_top,timed_endpoints,122261
 ncb_top,wire_length_um,688460
