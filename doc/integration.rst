@@ -170,9 +170,9 @@ phase relation to each other. Only one lane source per port needs to run,
 the one that CONTROL.rate selects.
 
 The trees as built, measured by flat timing across both levels and by the
-top's own clock check in ``make signoff`` on a clean clone of commit cf6194f (the latest
-register clock pin, midway between its early and late arrival, from the
-block's clock pin):
+top's own clock check on the layout of commit 960dee4 (the latest register
+clock pin, midway between its early and late arrival, from the block's clock
+pin):
 
 .. list-table:: Clock insertion and skew as built
    :header-rows: 1
@@ -183,30 +183,33 @@ block's clock pin):
      - Skew, SS / FF (ps)
    * - ``noc_clk``, full and half
      - top and partitions
-     - 517.0 / 306.8
-     - 48.4 / 45.5 across the levels, 67.8 / 59.5 over the top's own
+     - 481.2 / 287.4
+     - 43.1 / 33.0 across the levels, 52.4 / 37.1 over the top's own
    * - ``pN_lane_clk``, full
      - lane registers of port N
-     - 302.9 / 164.5
-     - 12.5 / 12.6
+     - 334.5 / 179.1
+     - 23.7 / 19.7
    * - ``pN_lane_clk``, half
      - lane registers of port N
-     - 305.1 / 166.0
-     - 12.5 / 12.6
+     - 317.3 / 171.8
+     - 23.7 / 19.7
    * - ``ring_clk``, full and half
      - top and partitions
-     - 608.2 / 362.6
-     - 27.1 / 21.2
+     - 615.0 / 367.4
+     - 26.5 / 28.3
    * - ``scan_clk``, shift
      - top and partitions
-     - 826.8 / 464.2
-     - 127.8 / 60.4
+     - 832.4 / 479.2
+     - 106.3 / 51.1
 
 The ring tree has no insertion limit, since the ring's ports have 2.5 ns of
 the 5 ns period outside. In shift, the top's clock ECO balances the mean
 arrival of the top's registers and of the registers behind each partition
-pin, within 36.1 ps at SS and 14.6 ps at FF. The skew in shift is larger inside the
-partitions, whose own repair keeps hold margin for it.
+pin, within 20.7 ps at SS and 16.2 ps at FF. The scan_clk skew over the
+specification's 80 ps at SS comes from the clock switches' eight live flops,
+which run on the falling edge. At SS that edge crosses the deep lane_clk_a
+and lane_clk_b trees about 50 ps later than a rising edge, and without those
+flops the spread is 58 ps. The live flops are not on a scan chain.
 
 ``noc_rst_n``, ``ring_rst_n`` and each ``pN_lane_rst_n`` are low active and
 may be driven asynchronously, in any order. Their minimum lengths are given

@@ -449,7 +449,11 @@ Each VC has 32 receive slots at the far end. The top keeps per VC the credits
 that its upstream NoC holds (granted and not yet spent) and the credits it may
 still grant. It grants at most one credit per VC per cycle on
 ``pN_noc_in_credit`` while the link is up, and while credits may be granted.
-An accepted ingress flit spends one held credit. An increase of the far end's
+An accepted ingress flit spends one held credit. Ingress checks a flit
+against a second count that takes each grant one edge after the edge that
+launched it. A flit sampled at that launch edge was driven before the grant
+reached the pins, so it can't spend it and is discarded, while a flit on the
+pins in the grant's own cycle can. An increase of the far end's
 cumulative dequeue count adds to the grantable credits. A flit spends its
 credit once, at ingress, and never again on replay. While the link is down,
 ingress still accepts flits on credits already granted.
@@ -861,12 +865,14 @@ cells. The first synthesis gave 45,942 cells, of which 15,875 are flops and
 3,096 are clock gates (one per side-array row). Gating the replay side array
 by pairs of flits and holding some wide registers inverted brought it to
 42,013 cells with 2,072 clock gates. The RTL after release 1.2 puts a clock
-gate in front of every SRAM clock pin, and its netlist holds 41,787 cells
-with 2,112 clock gates. Of these, 5,136 are inverters, because the kit's flops have only an
-inverted output and synthesis keeps register polarity for the scan swap and
-the equivalence check. The size
-check allows 1.5 times the specification's 34,000 cells, so the top passes
-it with little room. The outline was corrected from these figures (see
+gate in front of every SRAM clock pin, and ingress keeps a second count of
+the credits that it may spend per VC. The netlist now holds 43,548 cells, of
+which 16,119 are flops, 2,112 clock gates and 6,187 inverters. The inverters
+are there because the kit's flops have only an inverted output and synthesis
+keeps register polarity for the scan swap and the equivalence check. The
+specification plans 17,000 cells for the top's own logic and its size check
+allows 1.5 times that (25,500), so the top fails the check with 43,506
+counted cells. The outline was corrected from these figures (see
 Floorplan).
 
 .. list-table:: Area at 52% (the SRAM figures are from the fakeram LEF)
