@@ -364,6 +364,46 @@ row.
      - not recorded
      - 0
      - 11,844
+   * - `ingress_deskew_fixes`_ (layout I)
+     - ncb_top
+     - 699e870
+     - GDS, flat timing and own checks
+     - -785.8 (flat, full, SS)
+     - -10,079.5
+     - flat FF +10.4
+     - not recorded
+     - 0
+     - not recorded
+   * - `ingress_deskew_fixes`_ (layout J)
+     - ncb_port
+     - 960dee4
+     - sign-off (SIGNOFF FAIL: mutants, on the skew bench's build)
+     - +22.8
+     - 0
+     - +10.1
+     - not recorded
+     - 0
+     - 5,450
+   * - `ingress_deskew_fixes`_ (layout J)
+     - ncb_top
+     - 960dee4
+     - sign-off (SIGNOFF FAIL: size, levels, record; open: slack, goals), own parts
+     - +9.1 (sign-off); +34.2 (flat)
+     - 0
+     - shift FF +5.1 (sign-off); flat FF +10.4; flat shift FF +1.2
+     - not recorded
+     - 0
+     - 11,910
+   * - `ingress_deskew_fixes`_ (layout K)
+     - ncb_top
+     - 3a05d05
+     - GDS, flat timing
+     - -452.9 (flat, full, SS)
+     - -9,335.7
+     - flat FF +12.6; flat shift FF +2.9
+     - not recorded
+     - 0
+     - not recorded
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
@@ -378,3 +418,4 @@ row.
 .. _closure_round4: closure_round4.rst
 .. _closure_round5: closure_round5.rst
 .. _power_area_recovery: power_area_recovery.rst
+.. _ingress_deskew_fixes: ingress_deskew_fixes.rst
