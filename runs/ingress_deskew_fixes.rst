@@ -156,7 +156,30 @@ skew stays listed.
      - 26 of 30
      - 27 of 30
 
-In that working run the partition's sign-off failed its mutant check on the
+Release run
+-----------
+
+``make signoff`` on a clean clone of c7045af took 1 h 31 min on four
+threads and built layouts whose DEF files are byte-identical to layout J's.
+It ended with ``make signoff: failed: flat-timing``::
+
+   SIGNOFF PASS ncb_port: 27 passed
+   SIGNOFF OPEN ncb_top (not signed off): 26 passed; open: size, slack, goals
+   own checks of ncb_port: 50 pass, 0 fail
+   own checks of ncb_top: 33 pass, 0 fail
+   flat timing: FAIL (2 of 6 runs)
+
+The flat timing runs in shift fail on scan_clk's skew at SS and on the shift
+hold goal at FF, both listed. Scan shift (8 and 44 chains), the reset
+check, the rate switches (338 in zero delay and with routed delays at SS
+and FF, 1,352 at the top), both latencies on the routed netlist, the skew
+bench and the protocol models pass. Mutants caught: partition 96.7% / 90.0%,
+top 90.0% / 80.0%. ``make handoff`` in that clone read back 98 of 98
+findings, and ``make ci`` on a clean clone of c7045af passed in 753 s. The
+record's remaining top figures (cell, core and die area, power, wire length)
+were renewed from this run with ``--record``.
+
+In the working run of layout J the partition's sign-off failed its mutant check on the
 skew bench, since moved, and ``make model`` failed because this machine had
 no rumur package. The package was installed and ``make model`` passed.
 

@@ -404,6 +404,26 @@ row.
      - not recorded
      - 0
      - not recorded
+   * - `ingress_deskew_fixes`_ (release 1.3, clean clone)
+     - ncb_port
+     - c7045af
+     - sign-off (SIGNOFF PASS, 27 checks), own parts
+     - +22.8
+     - 0
+     - +10.1
+     - not recorded
+     - 0
+     - 5,450
+   * - `ingress_deskew_fixes`_ (release 1.3, clean clone)
+     - ncb_top
+     - c7045af
+     - sign-off (SIGNOFF OPEN: size, slack, goals), own parts (flat timing fails in shift)
+     - +9.1 (sign-off); +34.2 (flat)
+     - 0
+     - shift FF +5.1 (sign-off); flat FF +10.4; flat shift FF +1.2
+     - not recorded
+     - 0
+     - 11,910
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst

@@ -26,16 +26,16 @@ ncb_top,bench_payload_gbps,96
 ncb_top,bench_replay_latency_full_ns,28
 ncb_top,bench_replay_latency_half_ns,48
 ncb_top,bench_three_vc_payload_gbps,94.933
-ncb_top,cell_area_um2,11730.7
-ncb_top,core_area_um2,80724.2
-ncb_top,die_area_um2,82310.8
+ncb_top,cell_area_um2,11910
+ncb_top,core_area_um2,80691.9
+ncb_top,die_area_um2,82278.4
 ncb_top,excepted_endpoints,11912
 ncb_top,exceptions,24
 ncb_top,hold_slack_ns,-0.144095
 ncb_top,max_delays_ns,22
 ncb_top,period_ns,1
-ncb_top,power_mw,199.761
+ncb_top,power_mw,199.324
 ncb_top,setup_slack_ns,0.009148
 ncb_top,synth_cells,43520
 ncb_top,timed_endpoints,122261
-ncb_top,wire_length_um,688460
+ncb_top,wire_length_um,696217
