@@ -18,11 +18,12 @@ floorplan and scan checks pass on every landing. In the release, rows 10 and 18
 are not yet shown in full: the top's sign-off reads hold misses in shift at
 the lane inputs (-84.3 ps at SS to -128.9 ps at FF), and flat timing in
 shift misses hold by 58.7 ps (SS) and 72.5 ps (FF) between a partition's
-clock trees. On the layouts of releases 1.1 and 1.2 (the same layouts, built
-by ``make signoff`` from clean clones of commits 0746ef2 and cf6194f) both
-are met: the top's sign-off reads +31.2 ps (SS) and +4.6 ps (FF) of hold in
-shift, and flat timing passes in full, half and shift at SS and FF, with
-+0.8 ps of shift hold at FF. In the run of cf6194f every bench run and
+clock trees. On the layouts of release 1.3 (``make signoff`` from a clean
+clone of commit c7045af) both are met: the top's sign-off reads +32.9 ps
+(SS) and +5.1 ps (FF) of hold in shift, and flat timing meets hold in full,
+half and shift at SS and FF, with +1.2 ps of shift hold at FF. Flat timing
+in shift fails only on scan_clk's skew at SS and on the release goal of
++5 ps of shift hold, both listed as open. In that run every bench run and
 netlist simulation named here passes, the routed-delay rate switches at SS
 and FF included. Row 14's global route of the top left overflow only on edges with
 free tracks, and the router finished with no violation.

@@ -246,16 +246,16 @@ them:
 
 The lane registers sit inside the partitions, about 300 ps behind the lane
 clock pins at SS. Timed from the views, the top counts the lane budgets from
-the clock pin instead, and the views' hold arcs then read -131.5 ps (SS) to
--85.5 ps (FF) at the lane inputs in full and half. Flat timing, which sees
-the lane registers, meets hold there (worst hold of the whole design +30.7 ps
-SS, +10.8 ps FF). Chip-level timing of the lane interface should therefore
+the clock pin instead, and the views' hold arcs then read -144.1 ps (SS) to
+-78.3 ps (FF) at the lane inputs in full and half. Flat timing, which sees
+the lane registers, meets hold there (worst hold of the whole design +37.7 ps
+SS, +10.4 ps FF, release 1.3). Chip-level timing of the lane interface should therefore
 use the flat netlists and parasitics of both levels, or take the lane budgets
 from the mean arrival at the partitions' lane registers.
 
-In shift, hold across the levels is met in flat timing (+24.6 ps SS, +0.8 ps
-FF) and in the top's own sign-off (+31.2 ps SS, +4.6 ps FF) on the layouts of
-releases 1.1 and 1.2, which are the same. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
+In shift, hold across the levels is met in flat timing (+21.8 ps SS, +1.2 ps
+FF) and in the top's own sign-off (+32.9 ps SS, +5.1 ps FF) on the layouts of
+release 1.3. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
 (SS) and 72.5 ps (FF) in flat timing. A tester should not rely on capture
 across a partition's clock trees on a layout of release 1.0.
 
@@ -324,9 +324,9 @@ show no lane_clk phase under 1.000 ns. With the partition's routed delays
 (at most 50 ps), because the clock buffers alone shorten one phase by 13 ps
 at the switch output and 23 ps at a lane register at SS. After each switch
 the clock must also settle at the new rate, within that distortion and 1 ps
-more. The shortest phases were 0.987 ns at the switch output and 0.977 ns
-at a lane register (SS), 0.999 and 0.997 ns (FF), in ``make signoff`` on a
-clean clone of commit cf6194f.
+more. The shortest phases were 0.988 ns at the switch output and 0.989 ns
+at a lane register (SS), 0.999 and 0.998 ns (FF), in ``make signoff`` on a
+clean clone of commit c7045af.
 
 Scan
 ----
