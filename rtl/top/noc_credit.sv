@@ -14,6 +14,7 @@ module noc_credit (
 );
 
   logic [7:0] grant;
+  logic [7:0] granted_last;
 
   for (genvar vc = 0; vc < 8; vc++) begin : g_vc
     logic [5:0] held;
@@ -41,14 +42,15 @@ module noc_credit (
       end
     end
 
-    // A flit that ingress sampled at the edge that launched a grant was
-    // driven before the grant was on the pins, so the grant counts for
-    // ingress one edge after its launch.
+    // A grant on the pins in cycle c pays for a flit on the pins from cycle
+    // c+1, which ingress checks in cycle c+2. A flit sampled at the grant's
+    // launch edge or the next one must not see it, so a grant counts here two
+    // edges after its launch.
     always_ff @(posedge clk) begin
       if (rst) begin
         spendable <= 6'd0;
       end else begin
-        spendable <= spendable - {5'd0, spend[vc]} + {5'd0, noc_in_credit[vc]};
+        spendable <= spendable - {5'd0, spend[vc]} + {5'd0, granted_last[vc]};
       end
     end
 
@@ -73,8 +75,10 @@ module noc_credit (
   always_ff @(posedge clk) begin
     if (rst) begin
       noc_in_credit <= 8'd0;
+      granted_last <= 8'd0;
     end else begin
       noc_in_credit <= grant;
+      granted_last <= noc_in_credit;
     end
   end
 
