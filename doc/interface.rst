@@ -91,12 +91,9 @@ NoC transfers
 A flit is taken at ingress in every noc_clk cycle in which
 ``pN_noc_in_valid`` is high. The upstream NoC may send a flit on VC ``v`` only
 while it holds a credit for ``v``. A credit granted on ``pN_noc_in_credit[v]``
-in one cycle is held from that cycle on, so a flit on the pins in the same
-cycle may spend it. A flit that ingress samples at the edge that launches the
-grant, or earlier, was driven before the grant and can't spend it. A flit
-that arrives on a VC for which the upstream NoC holds no credit is
-discarded, takes no sequence number and sets the port's ingress overflow bit
-in NOC_STATUS.
+in one cycle may be spent from the next cycle on. A flit that arrives on a VC
+for which the upstream NoC holds no credit is discarded, takes no sequence
+number and sets the port's ingress overflow bit in NOC_STATUS.
 
 Egress sends at most one flit per cycle. Flits of one VC leave in the order in
 which they entered the far end's ingress, each exactly once and with its VC
@@ -479,9 +476,8 @@ Where requests meet
    * - upstream credit of VC ``v``
      - ingress flit on ``v`` and a grant on ``pN_noc_in_credit[v]`` in one
        cycle
-     - Both count. The granted credit is held from this cycle on, and the
-       flit spends a credit held before the cycle or, if there is none, the
-       granted one.
+     - Both count. The flit spends a credit held before the cycle, and the
+       granted one may be spent from the next cycle on.
    * - grantable credits of VC ``v``
      - a grant and a rise of the far end's dequeue count in one cycle
      - Both count.

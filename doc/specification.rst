@@ -449,11 +449,13 @@ Each VC has 32 receive slots at the far end. The top keeps per VC the credits
 that its upstream NoC holds (granted and not yet spent) and the credits it may
 still grant. It grants at most one credit per VC per cycle on
 ``pN_noc_in_credit`` while the link is up, and while credits may be granted.
-An accepted ingress flit spends one held credit. Ingress checks a flit
-against a second count that takes each grant one edge after the edge that
-launched it. A flit sampled at that launch edge was driven before the grant
-reached the pins, so it can't spend it and is discarded, while a flit on the
-pins in the grant's own cycle can. An increase of the far end's
+An accepted ingress flit spends one held credit. A grant on the pins in one
+cycle may be spent by a flit on the pins from the next cycle on, which is
+what an upstream within the NoC's 400 ps input and output delays can do,
+since it registers the grant. Ingress therefore checks a flit against a
+second count that takes each grant two edges after the edge that launched
+it, and a flit in the grant's own cycle can't spend it. An increase of the
+far end's
 cumulative dequeue count adds to the grantable credits. A flit spends its
 credit once, at ingress, and never again on replay. While the link is down,
 ingress still accepts flits on credits already granted.
