@@ -38,10 +38,9 @@ module port_registers (
   endfunction
 
   // CONTROL and REPLAY_TIMER
-  // REPLAY_TIMER goes to lane_clk without a synchronizer. Software writes it
-  // only while CONTROL.link_enable is 0, and the lane side is held in reset
-  // until link enable has passed its own synchronizer, so the value is settled
-  // long before it is used.
+  // REPLAY_TIMER goes to lane_clk without a synchronizer and can change under
+  // a running link, on a write or a ring reset. A value torn for one lane cycle
+  // moves one replay or the up timeout, which the link recovers from.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       rate         <= 1'b0;
@@ -60,26 +59,35 @@ module port_registers (
 
   // Counter clear handshake
   // The counters run in lane_clk, which may be stopped during a ring reset.
-  // The ring side asks the lane side to clear them and reads them as 0 until
-  // the clear has come back. The lane side also clears while it
-  // acknowledges, in case the acknowledge comes up high at power-up.
-  logic clear_request;
-  logic clear_seen;
-  logic clear_done;
-  logic clear_done_seen;
-  logic counters_hidden;
-  logic counters_clear;
+  // The ring side reads them as 0 until the clear handshake has run twice.
+  // The lane side's power-up state can answer the first round, even with no
+  // lane clock, but the second needs a lane side that has been clocked. The
+  // lane side clears for eight cycles before it acknowledges, longer than the
+  // lane reset synchronizer and the event registers behind it.
+  logic       clear_request;
+  logic       clear_second;
+  logic       clear_seen;
+  logic [2:0] clear_cycles;
+  logic       clear_done;
+  logic       clear_done_seen;
+  logic       counters_hidden;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       clear_request   <= 1'b1;
+      clear_second    <= 1'b0;
       counters_hidden <= 1'b1;
     end else if (clear_request) begin
       if (clear_done_seen) begin
         clear_request <= 1'b0;
       end
     end else if (!clear_done_seen) begin
-      counters_hidden <= 1'b0;
+      if (!clear_second) begin
+        clear_request <= 1'b1;
+        clear_second  <= 1'b1;
+      end else begin
+        counters_hidden <= 1'b0;
+      end
     end
   end
 
@@ -89,10 +97,15 @@ module port_registers (
     .data_out (clear_seen)
   );
 
-  assign counters_clear = clear_seen | clear_done;
-
   always_ff @(posedge lane_clk) begin
-    clear_done <= clear_seen;
+    if (!clear_seen) begin
+      clear_cycles <= 3'd0;
+      clear_done   <= 1'b0;
+    end else if (clear_cycles == 3'd7) begin
+      clear_done   <= 1'b1;
+    end else begin
+      clear_cycles <= clear_cycles + 3'd1;
+    end
   end
 
   sync_cell u_sync_clear_done (
@@ -110,7 +123,7 @@ module port_registers (
   assign event_pulse = {retrain, replay_started, crc_error};
 
   always_ff @(posedge lane_clk) begin
-    if (counters_clear) begin
+    if (clear_seen) begin
       event_count <= '0;
       event_gray  <= '0;
     end else begin
