@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Uncredited NoC flits around the ingress grants of one VC, port 0 looped to port 1
+// Uncredited NoC flits in the cycle of an ingress grant, port 0 looped to port 1
 module ncb_credit_tb;
   import ncb_model_pkg::*;
   import ncb_bench_pkg::*;
@@ -20,8 +20,12 @@ module ncb_credit_tb;
   localparam real FLOOD_RELEASED_NS = 400.0;
 
   localparam logic [7:0] REG_NOC_STATUS = 8'h02;
-  localparam logic [15:0] NOC_STATUS_CLEAN = 16'h000F;
   localparam logic [15:0] NOC_STATUS_OVERFLOW = 16'h010F;
+
+  // NOC_STATUS fields of port 0
+  localparam int STATUS_LINK_UP = 0;
+  localparam int STATUS_PORT_RST = 4;
+  localparam int STATUS_OVERFLOW = 8;
 
   localparam logic [3:0] UNCREDITED_TAG = 4'hC;
 
@@ -29,6 +33,7 @@ module ncb_credit_tb;
   localparam int MODE_TRAFFIC = 1;
   localparam int MODE_FLOOD = 2;
   localparam int MODE_BURST = 3;
+  localparam int MODE_FIRST_GRANT = 4;
 
   // Clocks and resets
 
@@ -256,11 +261,25 @@ module ncb_credit_tb;
   bit over_granted [8] = '{default: 1'b0};
 
   int uncredited_sent = 0;
-  longint last_uncredited_cycle = -10;
   int flood_grants = 0;
-  int launch_edge_flits = 0;
-  longint first_launch_edge = -1;
-  bit launch_edge_cycles [longint];
+
+  // Grants that found the upstream without a credit. The uncredited flit of
+  // the grant's own cycle is keyed by that cycle, and the credited flit of
+  // the next cycle by its VC and serial (data bits 119:96).
+  bit own_cycle_flits [longint];
+  bit next_cycle_flits [int];
+  bit next_cycle_numbered [int];
+  bit next_cycle_due = 1'b0;
+  longint first_own_cycle = -1;
+
+  // Pairs whose grant had no other grant of the VC in the next cycle, so
+  // that the flit of that cycle can spend only this one
+  int lone_grants = 0;
+
+  // Flit pair on the first grant of a VC that never held a credit
+  int first_vc = 0;
+  longint first_grant_cycle = -1;
+  int first_serial = -1;
 
   int burst_left = 0;
   int burst_sent = 0;
@@ -311,7 +330,12 @@ module ncb_credit_tb;
     drive({UNCREDITED_TAG, 4'(NEAR), 4'(vc), 20'(uncredited_sent), 32'(cycle), random_word(), random_word()},
           vc, 1'b1);
     uncredited_sent++;
-    last_uncredited_cycle = cycle;
+  endfunction
+
+  // Credited flit that spends a grant of the previous cycle
+  function automatic void send_on_grant(int vc);
+    next_cycle_flits[int'({4'(vc), 20'(vc_serial[vc])})] = 1'b1;
+    send_credited(vc);
   endfunction
 
   function automatic int pick_vc();
@@ -355,12 +379,16 @@ module ncb_credit_tb;
     edges_since_release = noc_rst_n ? edges_since_release + 1 : 0;
   end
 
-  // Everything acts at the falling edge, as in the NoC agents. A grant on the
-  // pins in this cycle is counted before the flit is picked, so the flit of
-  // the grant's own cycle may spend it.
+  // Everything acts at the falling edge, as in the NoC agents. The flit of
+  // this cycle is picked before the grants on the pins are counted, so a
+  // grant is spent from the next cycle on.
   always @(negedge noc_clk) begin
     int vc;
+    bit uncredited_now;
+    bit spent_now;
     noc_in_valid[NEAR] = 1'b0;
+    uncredited_now = 1'b0;
+    spent_now = 1'b0;
     if (!noc_rst_n || edges_since_release < 5) begin
       noc_out_credit[NEAR] = '0;
       for (int v = 0; v < 8; v++) begin
@@ -379,29 +407,8 @@ module ncb_credit_tb;
         if (noc_out_credit[NEAR][v])
           granted_credits[NEAR][v]++;
       end
-
-      // Grants
       if ($isunknown(noc_in_credit[NEAR]))
         fail("p0 ingress credit is unknown");
-      for (int v = 0; v < 8; v++) begin
-        if (noc_in_credit[NEAR][v] === 1'b1) begin
-          if (near_mode == MODE_FLOOD && v == flood_vc && held_credits[NEAR][v] == 0) begin
-            flood_grants++;
-            if (last_uncredited_cycle == cycle - 1) begin
-              launch_edge_flits++;
-              launch_edge_cycles[cycle - 1] = 1'b1;
-              if (first_launch_edge < 0)
-                first_launch_edge = cycle;
-            end
-          end
-          held_credits[NEAR][v]++;
-        end
-        if (held_credits[NEAR][v] + streams[NEAR].outstanding(v) > VC_SLOTS && !over_granted[v]) begin
-          fail($sformatf("p0 upstream holds %0d credits on vc%0d with %0d flits in the bridge",
-                         held_credits[NEAR][v], v, streams[NEAR].outstanding(v)));
-          over_granted[v] = 1'b1;
-        end
-      end
 
       // Next flit
       case (near_mode)
@@ -413,10 +420,31 @@ module ncb_credit_tb;
           end
         end
         MODE_FLOOD: begin
-          if (held_credits[NEAR][flood_vc] > 0)
+          if (held_credits[NEAR][flood_vc] > 0 && next_cycle_due) begin
+            send_on_grant(flood_vc);
+            spent_now = 1'b1;
+          end else if (held_credits[NEAR][flood_vc] > 0) begin
             send_credited(flood_vc);
-          else
+          end else begin
             send_uncredited(flood_vc);
+            uncredited_now = 1'b1;
+          end
+          next_cycle_due = 1'b0;
+        end
+        MODE_FIRST_GRANT: begin
+          if (first_grant_cycle < 0 && held_credits[NEAR][first_vc] == 0 && noc_in_credit[NEAR][first_vc] === 1'b1) begin
+            send_uncredited(first_vc);
+            own_cycle_flits[cycle] = 1'b1;
+            first_grant_cycle = cycle;
+          end else if (first_grant_cycle >= 0 && first_serial < 0) begin
+            if (held_credits[NEAR][first_vc] > 0) begin
+              first_serial = vc_serial[first_vc];
+              send_on_grant(first_vc);
+            end else begin
+              fail($sformatf("p0 upstream holds no credit on vc%0d after its first grant", first_vc));
+              first_serial = 0;
+            end
+          end
         end
         MODE_BURST: begin
           if (burst_left > 0) begin
@@ -437,6 +465,27 @@ module ncb_credit_tb;
         end
         default: ;
       endcase
+
+      // Grants of this cycle
+      if (spent_now && noc_in_credit[NEAR][flood_vc] !== 1'b1)
+        lone_grants++;
+      for (int v = 0; v < 8; v++) begin
+        if (noc_in_credit[NEAR][v] === 1'b1) begin
+          if (near_mode == MODE_FLOOD && v == flood_vc && uncredited_now) begin
+            flood_grants++;
+            own_cycle_flits[cycle] = 1'b1;
+            next_cycle_due = 1'b1;
+            if (first_own_cycle < 0)
+              first_own_cycle = cycle;
+          end
+          held_credits[NEAR][v]++;
+        end
+        if (held_credits[NEAR][v] + streams[NEAR].outstanding(v) > VC_SLOTS && !over_granted[v]) begin
+          fail($sformatf("p0 upstream holds %0d credits on vc%0d with %0d flits in the bridge",
+                         held_credits[NEAR][v], v, streams[NEAR].outstanding(v)));
+          over_granted[v] = 1'b1;
+        end
+      end
     end
   end
 
@@ -446,7 +495,7 @@ module ncb_credit_tb;
   logic [255:0] tap_previous = '0;
   bit tap_skip = 1'b0;
   int uncredited_numbered = 0;
-  int launch_edge_numbered = 0;
+  int own_cycle_numbered = 0;
   bit burst_on_wires [int];
 
   always @(negedge lane_clocks[0].clk_a) begin
@@ -463,10 +512,10 @@ module ncb_credit_tb;
       for (int j = 0; j < SLOT_COUNT; j++)
         if (j < h.count) begin
           slot = slot_flit(flit, j);
-          if (uncredited(slot.data) && launch_edge_cycles.exists(longint'(slot.data[95:64]))) begin
+          if (uncredited(slot.data) && own_cycle_flits.exists(longint'(slot.data[95:64]))) begin
             uncredited_numbered++;
-            launch_edge_numbered++;
-            fail($sformatf("p0 %s, sampled at the launch edge of a grant, took seq %0d", uncredited_text(slot.data),
+            own_cycle_numbered++;
+            fail($sformatf("p0 %s, in the cycle of a grant, took seq %0d", uncredited_text(slot.data),
                            10'(h.seq + 10'(j))));
           end else if (uncredited(slot.data)) begin
             uncredited_numbered++;
@@ -476,6 +525,8 @@ module ncb_credit_tb;
                        && int'(slot.data[115:96]) - burst_first_serial < VC_SLOTS) begin
             burst_on_wires[int'(slot.data[115:96])] = 1'b1;
           end
+          if (!uncredited(slot.data) && next_cycle_flits.exists(int'(slot.data[119:96])))
+            next_cycle_numbered[int'(slot.data[119:96])] = 1'b1;
         end
     end
   end
@@ -486,8 +537,7 @@ module ncb_credit_tb;
   always @(negedge noc_clk)
     if (noc_rst_n && noc_out_valid[FAR] === 1'b1 && uncredited(noc_out_data[FAR])) begin
       string where;
-      where = launch_edge_cycles.exists(longint'(noc_out_data[FAR][95:64])) ? ", sampled at the launch edge of a grant,"
-                                                                             : "";
+      where = own_cycle_flits.exists(longint'(noc_out_data[FAR][95:64])) ? ", driven in the cycle of a grant," : "";
       uncredited_out++;
       fail($sformatf("p1 egress: p0 %s%s came out", uncredited_text(noc_out_data[FAR]), where));
     end
@@ -558,9 +608,13 @@ module ncb_credit_tb;
     withhold[FAR] = vcs;
   endtask
 
+  // Ports 0 and 1 leave their lane reset only once NOC_STATUS shows port 0
+  // out of its NoC handshake with a clear overflow bit. Its first grants
+  // then come after that read.
   task automatic bring_up();
     real release_at [3];
     realtime limit;
+    logic [15:0] value;
     release_at[0] = NOC_RESET_NS + 0.001 * random_below(3000);
     release_at[1] = POWER_UP_LANE_RESET_NS + 0.001 * random_below(3000);
     release_at[2] = RING_RESET_NS + 0.001 * random_below(3000);
@@ -571,14 +625,23 @@ module ncb_credit_tb;
       end
       begin
         #(release_at[1]);
-        for (int p = 0; p < 4; p++)
-          lane_rst_n[p] = 1'b1;
+        lane_rst_n[2] = 1'b1;
+        lane_rst_n[3] = 1'b1;
       end
       begin
         #(release_at[2]);
         ring_rst_n = 1'b1;
       end
     join
+    value = 'x;
+    for (int k = 0; k < 40 && value[STATUS_PORT_RST] !== 1'b0; k++)
+      ring_read(0, REG_NOC_STATUS, value);
+    $display("%0.1f ns: NOC_STATUS %04h before the lane reset of p0 and p1 ends", $realtime, value);
+    if (value[STATUS_PORT_RST] !== 1'b0 || value[STATUS_LINK_UP] !== 1'b0 || value[STATUS_OVERFLOW] !== 1'b0)
+      fail($sformatf("NOC_STATUS reads %04h before p0 trains, expected port_rst, link up and overflow of p0 at 0",
+                     value));
+    lane_rst_n[NEAR] = 1'b1;
+    lane_rst_n[FAR] = 1'b1;
     limit = $realtime + 4000.0;
     while (!(tx_up[0] && tx_up[1] && tx_up[2] && tx_up[3]) && $realtime < limit)
       #10.0;
@@ -632,12 +695,46 @@ module ncb_credit_tb;
 
   // Run
 
+  // A grant that finds the upstream without a credit: the flit driven in the
+  // grant's own cycle must be dropped, and the one of the next cycle, which
+  // spends the grant, must be taken and delivered.
+  task automatic check_grant_pairs(input string what, input int pairs);
+    int numbered;
+    numbered = 0;
+    foreach (next_cycle_flits[key])
+      if (next_cycle_numbered.exists(key))
+        numbered++;
+    $display("%0.1f ns: grants on %s that found the upstream without a credit %0d, flits that spent them in the next cycle %0d, with a sequence number %0d",
+             $realtime, what, pairs, next_cycle_flits.size(), numbered);
+    if (pairs == 0)
+      fail($sformatf("no grant on %s found the upstream without a credit", what));
+    if (numbered != next_cycle_flits.size())
+      fail($sformatf("%0d of the %0d flits that spent a grant in the cycle after it took a sequence number (%s)",
+                     numbered, next_cycle_flits.size(), what));
+  endtask
+
   task automatic test_credit_rule();
     realtime limit;
     longint delivered_before;
     int far_credits;
     flood_vc = random_below(8);
+    first_vc = random_below(8);
+
+    // First grant of a VC, with a flit in its own cycle
+    near_mode = MODE_FIRST_GRANT;
     bring_up();
+    limit = $realtime + 1000.0;
+    while (first_serial < 0 && $realtime < limit)
+      #10.0;
+    if (first_serial < 0)
+      fail($sformatf("p0 got no grant on vc%0d after link-up", first_vc));
+    else
+      $display("%0.1f ns: p0 first grant on vc%0d in cycle %0d, uncredited flit in that cycle, serial %0d after it",
+               $realtime, first_vc, first_grant_cycle, first_serial);
+    set_mode(MODE_IDLE);
+    #100.0;
+    check_grant_pairs($sformatf("vc%0d at link-up", first_vc), first_grant_cycle >= 0);
+    expect_noc_status(NOC_STATUS_OVERFLOW, $sformatf("after a flit in the cycle of the first grant on vc%0d", first_vc));
     start_traffic();
     #300.0;
 
@@ -654,7 +751,6 @@ module ncb_credit_tb;
                      held_credits[NEAR][flood_vc], streams[NEAR].outstanding(flood_vc), VC_SLOTS));
     else
       $display("%0.1f ns: p1 egress holds all %0d flits of vc%0d", $realtime, VC_SLOTS, flood_vc);
-    expect_noc_status(NOC_STATUS_CLEAN, "before the uncredited flits");
 
     // Uncredited flits, first against the withheld far egress
     set_mode(MODE_FLOOD);
@@ -665,15 +761,16 @@ module ncb_credit_tb;
     set_withhold(8'h00);
     #(FLOOD_RELEASED_NS);
     set_mode(MODE_TRAFFIC);
-    $display("%0.1f ns: vc%0d flood of %0d uncredited flits, %0d grants, %0d flits sampled at a grant's launch edge, the first at edge %0d",
-             $realtime, flood_vc, uncredited_sent, flood_grants, launch_edge_flits, first_launch_edge);
-    if (launch_edge_flits == 0)
-      fail($sformatf("no uncredited flit on vc%0d was sampled at a grant's launch edge (%0d grants)", flood_vc,
-                     flood_grants));
+    $display("%0.1f ns: vc%0d flood of %0d uncredited flits, %0d grants found the upstream without a credit, %0d of them alone, the first in cycle %0d",
+             $realtime, flood_vc, uncredited_sent, flood_grants, lone_grants, first_own_cycle);
+    if (lone_grants == 0)
+      fail($sformatf("no grant on vc%0d that found the upstream without a credit was followed by a cycle without one",
+                     flood_vc));
 
     // Legal traffic, then an empty bridge
     #300.0;
     drain(3000.0);
+    check_grant_pairs($sformatf("vc%0d and vc%0d", first_vc, flood_vc), flood_grants + (first_grant_cycle >= 0));
 
     // The 32 credits held on the idle VC go out back to back against a
     // withheld far egress. That egress still holds the few credits it was
@@ -716,9 +813,10 @@ module ncb_credit_tb;
     drain(3000.0);
     expect_noc_status(NOC_STATUS_OVERFLOW, "at the end");
 
-    $display("SUMMARY test=%s vc=%0d uncredited_flits=%0d launch_edge_flits=%0d first_launch_edge=%0d numbered=%0d launch_edge_numbered=%0d delivered=%0d burst=%0d flits_checked=%0d",
-             test_name, flood_vc, uncredited_sent, launch_edge_flits, first_launch_edge, uncredited_numbered,
-             launch_edge_numbered, uncredited_out, burst_sent, total_checked());
+    $display("SUMMARY test=%s first_vc=%0d flood_vc=%0d uncredited_flits=%0d lone_grants=%0d grant_cycle_flits=%0d numbered=%0d grant_cycle_numbered=%0d delivered=%0d next_cycle_flits=%0d next_cycle_numbered=%0d burst=%0d flits_checked=%0d",
+             test_name, first_vc, flood_vc, uncredited_sent, lone_grants, own_cycle_flits.size(), uncredited_numbered,
+             own_cycle_numbered, uncredited_out, next_cycle_flits.size(), next_cycle_numbered.size(), burst_sent,
+             total_checked());
     if (total_checked() == 0)
       fail("no flit was checked");
     if (error_count == 0) begin
