@@ -67,7 +67,7 @@ module port_registers (
   logic       clear_request;
   logic       clear_second;
   logic       clear_seen;
-  logic [2:0] clear_cycles;
+  logic [6:0] clear_cycles;
   logic       clear_done;
   logic       clear_done_seen;
   logic       counters_hidden;
@@ -97,14 +97,14 @@ module port_registers (
     .data_out (clear_seen)
   );
 
+  // thermometer count of clear cycles
   always_ff @(posedge lane_clk) begin
     if (!clear_seen) begin
-      clear_cycles <= 3'd0;
+      clear_cycles <= 7'd0;
       clear_done   <= 1'b0;
-    end else if (clear_cycles == 3'd7) begin
-      clear_done   <= 1'b1;
     end else begin
-      clear_cycles <= clear_cycles + 3'd1;
+      clear_cycles <= {clear_cycles[5:0], 1'b1};
+      clear_done   <= clear_cycles[6];
     end
   end
 
