@@ -37,8 +37,13 @@ proc cure_antennas_by_routing {report} {
 }
 
 # Setup and hold repair on extracted wires, with rerouting and extraction
-# after each round
-proc repair_extracted {setup_margin hold_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+# after each round. Without limits, slew, capacitance and wire length are
+# left to a later repair.
+proc repair_extracted {setup_margin hold_margin rules {limits 1}} {
+  set options [list -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]]
+  if {!$limits} {
+    lappend options -skip_design
+  }
+  repair_routed_timing {*}$options
 }
