@@ -35,6 +35,8 @@ export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 # ECO margins by mode, as mode:setup:hold in ps; a level sets its own, and a
 # mode left out keeps SETUP_MARGIN and HOLD_MARGIN
 export ECO_MARGINS :=
+# modes whose ECO also repairs slew, capacitance and wire length
+export ECO_LIMIT_MODES := shift full half
 export TAP_CELL := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export SCAN_SWAP_CELLS := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 \

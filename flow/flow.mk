@@ -180,7 +180,7 @@ $(eval $(call layout_stage,route_repair,13_route_repair,12_detail_route.odb,$(RO
 # as in the repair on the global routes.
 CLOCK_ECO_SCRIPT := $(wildcard flow/$(LEVEL)/clock_eco.tcl)
 $(B)/14_eco.hash: $(B)/13_route_repair.odb FORCE
-	@flow/stamp.sh $@ '$(call values,$(REPAIR_VARS) $(ROUTE_VARS) MODE_RUNS CTS_DELAY_BUFFER TREE_SKEW_TARGET ECO_MARGINS)' $(B)/13_route_repair.odb \
+	@flow/stamp.sh $@ '$(call values,$(REPAIR_VARS) $(ROUTE_VARS) MODE_RUNS CTS_DELAY_BUFFER TREE_SKEW_TARGET ECO_MARGINS ECO_LIMIT_MODES)' $(B)/13_route_repair.odb \
 	  $(COMMON_INPUTS) $(CORNER_INPUTS) flow/scripts/eco.tcl $(CLOCK_ECO_SCRIPT) $(BLOCK_SHIFT_LATENCY_FILES)
 
 $(B)/14_eco.odb: $(B)/14_eco.hash

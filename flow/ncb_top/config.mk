@@ -114,6 +114,10 @@ export REPAIR_EXCEPTIONS := constraints/ncb_top/lane_hold.tcl constraints/ncb_to
 # plain margins, because shift runs first and its hold buffers at D pins
 # took 9 ps of full-mode setup when it was padded to 12 ps as well.
 export ECO_MARGINS := shift:10:5 full:40:12 half:40:12
+# The shift ECO leaves the limits to full and half. Its long-wire buffers went
+# in without the NoC paths timed and took full-mode setup at SS from +21 to
+# -248 ps.
+export ECO_LIMIT_MODES := full half
 
 # routing
 # Slew and load are repaired on the placement and again on the extracted

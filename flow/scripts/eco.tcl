@@ -31,7 +31,11 @@ foreach entry $::env(ECO_MARGINS) {
     set hold_margin $entry_hold
   }
 }
-repair_extracted $setup_margin $hold_margin $rules
+# Slew, capacitance and wire length are repaired only in the modes that time
+# the functional paths. A buffer put in for them in shift, where only scan_clk
+# is timed, can land far from its net and cost a NoC path hundreds of ps.
+set limits [expr {$mode in $::env(ECO_LIMIT_MODES)}]
+repair_extracted $setup_margin $hold_margin $rules $limits
 report_corner_slack $report_dir/eco_$mode.rpt $corners
 
 set violations [count_route_violations $report_dir/eco_drc_$mode.rpt]
