@@ -4,7 +4,7 @@ include tools/tools.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1)
 
-.PHONY: all bench sram-test skew-bench ci-lock ci-function ci-early synth-port place-port abstract-port picture-port cts-port route-port \
+.PHONY: all bench sram-test skew-bench power-up-bench ci-lock ci-function ci-early synth-port place-port abstract-port picture-port cts-port route-port \
         final-port gds-port views-port synth-top place-top picture-top cts-top route-top final-top gds-top \
         ci ci-flow model clean-port clean-top
 
@@ -66,7 +66,7 @@ gds-top: views-port
 SIGNOFF ?= signoff
 CI_DIR := build/ci
 
-ci: ci-lock sram-test skew-bench ci-function ci-flow ci-early
+ci: ci-lock sram-test skew-bench power-up-bench ci-function ci-flow ci-early
 
 ci-lock:
 	$(SIGNOFF) lock
@@ -98,6 +98,10 @@ sram-test:
 skew-bench:
 	$(run_side_bench) tb/port ncb_port_skew_tb build/skew_bench/sim $(RUN)
 
+# event counters after a power-up with lane_clk stopped, from set start states
+power-up-bench:
+	$(run_side_bench) tb/power_up ncb_power_up_tb build/power_up_bench/sim $(RUN)
+
 # protocol models
 model:
 	$(MAKE) -C protocol
@@ -115,7 +119,7 @@ include tb/netlist/rate_switch.mk
 include flow/checks/handoff.mk
 
 SIGNOFF_DIR := build/signoff
-SIGNOFF_PARTS := skew-bench signoff-port signoff-top own-checks flat-timing scan-shift-port scan-shift-top \
+SIGNOFF_PARTS := skew-bench power-up-bench signoff-port signoff-top own-checks flat-timing scan-shift-port scan-shift-top \
                  reset-known rate-switch-port rate-switch-port-sdf rate-switch-top latency-netlist model
 
 .PHONY: signoff signoff-port signoff-top handoff views-top

@@ -38,7 +38,7 @@ files = ["model/ncb_model_pkg.sv", "tb/pair/ncb_pair_pkg.sv", "tb/pair/ncb_pair_
 plusargs = ["+test=reset_a +seed=1", "+test=reset_a_half +seed=2", "+test=second_reset_before_header +seed=3", "+test=restart_answered_earlier +seed=4", "+test=both_ends +seed=5 +verilator+rand+reset+2"]
 
 # Port 0 with its own upstream model, looped to port 1. Uncredited flits on one
-# VC around its ingress grants must be dropped, also at a grant's launch edge,
+# VC around its ingress grants must be dropped, also in a grant's own cycle,
 # and the upstream must still hold as many credits as the bridge counts
 [[extra_bench]]
 top = "ncb_credit_tb"
