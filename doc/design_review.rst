@@ -6,7 +6,7 @@ through it: area and pin counts against the floorplan, timing budgets across
 the boundaries and corners, the clock and power structure, and the design's
 hazards. Each finding below comes with a failing case, and the specification
 was fixed for it. Rows 19 to 24 were found later, by working cases through the
-fixed specification in the same way.
+fixed specification in the same way, and rows 31 and 32 after release 1.3.
 
 The last column names the testbench run, or the flow or sign-off run, that
 must show the fix. Every one of them has now run. In the release run
@@ -244,6 +244,27 @@ free tracks, and the router finished with no violation.
        start, so it does not compare against an old replay start.
      - errors run (errors spread over more than 512 flits after a replay),
        message model
+   * - 31
+     - Ingress let a flit on the pins in a grant's own cycle spend that grant.
+       An upstream that registers the grant (the only kind that meets the
+       400 ps NoC budgets) sends its uncredited flit in that cycle and the
+       credited one in the next, so the first was taken and the second
+       discarded.
+     - serious
+     - Ingress counts a grant two edges after its launch, so a grant may be
+       spent from the next cycle on, as egress does for its own credits.
+     - credit bench (an uncredited flit in a grant's own cycle, on a VC that
+       had no credit before), every bench and two-bridge run
+   * - 32
+     - After a power-up with lane_clk_b idle, the counter clear's
+       acknowledge kept its power-up 1, so the ring side ended the clear
+       before lane_clk ran. CRC_ERRORS, REPLAYS and RETRAINS then counted
+       events made from the power-up state of the link logic and read 1.
+     - minor
+     - The ring side runs the clear handshake twice and the lane side clears
+       for eight lane_clk cycles before it acknowledges.
+     - power-up bench (acknowledge and link up at 1 at power-up), registers
+       and resets runs
 
 Memory clock gating
 -------------------

@@ -419,7 +419,8 @@ sees only whole flits with good CRCs.
      - ``ring_out_valid`` low, words on ``ring_in`` discarded, registers at
        their reset values
      - a header word is taken from edge 5 (edge 4 either), with its data word
-       on the next edge
+       on the next edge. CRC_ERRORS, REPLAYS and RETRAINS of a port read 0
+       until its lane_clk has run and its lane side has cleared them.
 
 Egress keeps its downstream credits through a port's handshake, because the
 downstream NoC grants them once after its own reset and would not grant them

@@ -618,9 +618,10 @@ resets may be asserted and released in any order and may overlap. Each still
 needs its minimum length. The behavior of the ports during and just after each
 reset is given in the *Rinkite-NCB interface* document.
 
-A synchronizer sees a reset only while its clock runs. At power-up the lane
-clock switch starts lane_clk only after the ring registers hold their reset
-values and the branch of lane_clk_b is known to be closed. When lane_clk_b
+A synchronizer sees a reset only while its clock runs. At power-up lane_clk
+can run at once, if the lane clock switch comes up on branch a, and at the
+latest it starts once the ring registers hold their reset values and the
+branch of lane_clk_b is known to be closed. When lane_clk_b
 does not run, its branch can keep its power-up state until the stopped-source
 release closes it, so the time counts from the rise of ``ring_rst_n``, since
 a ring reset may be held long. It takes three ring_clk cycles for the ring
