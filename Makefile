@@ -119,7 +119,7 @@ include tb/netlist/rate_switch.mk
 include flow/checks/handoff.mk
 
 SIGNOFF_DIR := build/signoff
-SIGNOFF_PARTS := skew-bench power-up-bench signoff-port signoff-top own-checks flat-timing scan-shift-port scan-shift-top \
+SIGNOFF_PARTS := skew-bench power-up-bench signoff-port signoff-top own-checks flat-timing scan-shift-port scan-shift-top netlist-bench \
                  reset-known rate-switch-port rate-switch-port-sdf rate-switch-top latency-netlist model
 
 .PHONY: signoff signoff-port signoff-top handoff views-top
