@@ -34,7 +34,7 @@ ncb_top,exceptions,24
 ncb_top,hold_slack_ns,-0.144095
 ncb_top,max_delays_ns,22
 ncb_top,period_ns,1
-ncb_top,power_mw,152.411
+ncb_top,power_mw,199.626
 ncb_top,setup_slack_ns,0.009148
 ncb_top,synth_cells,43520
 ncb_top,timed_endpoints,122261
