@@ -18,15 +18,20 @@ floorplan and scan checks pass on every landing. In the release, rows 10 and 18
 are not yet shown in full: the top's sign-off reads hold misses in shift at
 the lane inputs (-84.3 ps at SS to -128.9 ps at FF), and flat timing in
 shift misses hold by 58.7 ps (SS) and 72.5 ps (FF) between a partition's
-clock trees. On the layouts of release 1.3 (``make signoff`` from a clean
-clone of commit c7045af) both are met: the top's sign-off reads +32.9 ps
-(SS) and +5.1 ps (FF) of hold in shift, and flat timing meets hold in full,
-half and shift at SS and FF, with +1.2 ps of shift hold at FF. Flat timing
-in shift fails only on scan_clk's skew at SS and on the release goal of
-+5 ps of shift hold, both listed as open. In that run every bench run and
-netlist simulation named here passes, the routed-delay rate switches at SS
-and FF included. Row 14's global route of the top left overflow only on edges with
-free tracks, and the router finished with no violation.
+clock trees. On the layouts of commit 686e29d (``make signoff`` from a clean
+clone) both are met: the top's sign-off reads +29.7 ps (SS) and +2.3 ps (FF)
+of hold in shift, and flat timing meets hold in full, half and shift at SS
+and FF, with +0.7 ps of shift hold at FF. Flat timing in shift fails only on
+scan_clk's skew at SS and on the release goal of +5 ps of shift hold, both
+listed as open. In that run every bench run and netlist simulation named
+here passes, the routed-delay rate switches at SS and FF and the credit and
+power-up benches of rows 31 and 32 included. The exception is two of the
+sign-off's 22 gate-simulation runs of the top, which its simulator fails by
+not passing the first noc_clk edge through the top's clock multiplexer. They
+are listed as "tool:" rows, and both pass on the final netlists in the
+project's own simulator (``make netlist-bench``). Row 14's global route of
+the top left overflow only on edges with free tracks, and the router
+finished with no violation.
 
 .. list-table:: Findings
    :header-rows: 1

@@ -170,7 +170,7 @@ phase relation to each other. Only one lane source per port needs to run,
 the one that CONTROL.rate selects.
 
 The trees as built, measured by flat timing across both levels and by the
-top's own clock check on the layout of commit 960dee4 (the latest register
+top's own clock check on the layout of commit 686e29d (the latest register
 clock pin, midway between its early and late arrival, from the block's clock
 pin):
 
@@ -183,33 +183,34 @@ pin):
      - Skew, SS / FF (ps)
    * - ``noc_clk``, full and half
      - top and partitions
-     - 481.2 / 287.4
-     - 43.1 / 33.0 across the levels, 52.4 / 37.1 over the top's own
+     - 498.0 / 294.8
+     - 47.4 / 39.7 across the levels, 66.5 / 48.6 over the top's own
    * - ``pN_lane_clk``, full
      - lane registers of port N
-     - 334.5 / 179.1
-     - 23.7 / 19.7
+     - 312.7 / 168.5
+     - 13.1 / 11.6
    * - ``pN_lane_clk``, half
      - lane registers of port N
-     - 317.3 / 171.8
-     - 23.7 / 19.7
+     - 313.6 / 169.5
+     - 13.1 / 11.6
    * - ``ring_clk``, full and half
      - top and partitions
-     - 615.0 / 367.4
-     - 26.5 / 28.3
+     - 617.4 / 366.3
+     - 30.2 / 22.9
    * - ``scan_clk``, shift
      - top and partitions
-     - 832.4 / 479.2
-     - 106.3 / 51.1
+     - 825.5 / 465.6
+     - 92.6 / 39.7
 
 The ring tree has no insertion limit, since the ring's ports have 2.5 ns of
 the 5 ns period outside. In shift, the top's clock ECO balances the mean
 arrival of the top's registers and of the registers behind each partition
-pin, within 20.7 ps at SS and 16.2 ps at FF. The scan_clk skew over the
-specification's 80 ps at SS comes from the clock switches' eight live flops,
-which run on the falling edge. At SS that edge crosses the deep lane_clk_a
-and lane_clk_b trees about 50 ps later than a rising edge, and without those
-flops the spread is 58 ps. The live flops are not on a scan chain.
+pin, within 20.5 ps at SS and 15.8 ps at FF. The scan_clk skew over the
+specification's 80 ps at SS comes from the partitions, whose latest
+registers arrive about 70 ps after the mean. On the layout of 960dee4 these
+were the clock switches' eight live flops, which run on the falling edge. At
+SS that edge crosses the deep lane_clk_a and lane_clk_b trees about 50 ps
+later than a rising edge. The live flops are not on a scan chain.
 
 ``noc_rst_n``, ``ring_rst_n`` and each ``pN_lane_rst_n`` are low active and
 may be driven asynchronously, in any order. Their minimum lengths are given
@@ -246,16 +247,16 @@ them:
 
 The lane registers sit inside the partitions, about 300 ps behind the lane
 clock pins at SS. Timed from the views, the top counts the lane budgets from
-the clock pin instead, and the views' hold arcs then read -144.1 ps (SS) to
--78.3 ps (FF) at the lane inputs in full and half. Flat timing, which sees
-the lane registers, meets hold there (worst hold of the whole design +37.7 ps
-SS, +10.4 ps FF, release 1.3). Chip-level timing of the lane interface should therefore
+the clock pin instead, and the views' hold arcs then read -131.7 ps (SS) to
+-83.1 ps (FF) at the lane inputs in full and half. Flat timing, which sees
+the lane registers, meets hold there (worst hold of the whole design +40.0 ps
+SS, +12.5 ps FF, layout of 686e29d). Chip-level timing of the lane interface should therefore
 use the flat netlists and parasitics of both levels, or take the lane budgets
 from the mean arrival at the partitions' lane registers.
 
-In shift, hold across the levels is met in flat timing (+21.8 ps SS, +1.2 ps
-FF) and in the top's own sign-off (+32.9 ps SS, +5.1 ps FF) on the layouts of
-release 1.3. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
+In shift, hold across the levels is met in flat timing (+24.7 ps SS, +0.7 ps
+FF) and in the top's own sign-off (+29.7 ps SS, +2.3 ps FF) on the layout
+of 686e29d. Release 1.0 (316b7a3) still misses it, by up to 58.7 ps
 (SS) and 72.5 ps (FF) in flat timing. A tester should not rely on capture
 across a partition's clock trees on a layout of release 1.0.
 
@@ -321,12 +322,12 @@ stopped resting high and stopped resting low, and stopped during the switch)
 show no lane_clk phase under 1.000 ns. With the partition's routed delays
 (SDF) at SS and FF, 338 of 338 switches of one port pass. There the limit is
 1 ns less the duty distortion that the same probe shows in steady running
-(at most 50 ps), because the clock buffers alone shorten one phase by 13 ps
-at the switch output and 23 ps at a lane register at SS. After each switch
+(at most 50 ps), because the clock buffers alone shorten one phase by 14 ps
+at the switch output and 25 ps at a lane register at SS. After each switch
 the clock must also settle at the new rate, within that distortion and 1 ps
-more. The shortest phases were 0.988 ns at the switch output and 0.989 ns
-at a lane register (SS), 0.999 and 0.998 ns (FF), in ``make signoff`` on a
-clean clone of commit c7045af.
+more. The shortest phases were 0.986 ns at the switch output and 0.975 ns
+at a lane register (SS), 0.998 and 0.995 ns (FF), in ``make signoff`` on a
+clean clone of commit 686e29d.
 
 Scan
 ----

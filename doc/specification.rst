@@ -869,12 +869,12 @@ cells. The first synthesis gave 45,942 cells, of which 15,875 are flops and
 by pairs of flits and holding some wide registers inverted brought it to
 42,013 cells with 2,072 clock gates. The RTL after release 1.2 puts a clock
 gate in front of every SRAM clock pin, and ingress keeps a second count of
-the credits that it may spend per VC. The netlist now holds 43,548 cells, of
-which 16,119 are flops, 2,112 clock gates and 6,187 inverters. The inverters
+the credits that it may spend per VC. The netlist now holds 43,680 cells, of
+which 16,151 are flops, 2,112 clock gates and 6,301 inverters. The inverters
 are there because the kit's flops have only an inverted output and synthesis
 keeps register polarity for the scan swap and the equivalence check. The
 specification plans 17,000 cells for the top's own logic and its size check
-allows 1.5 times that (25,500), so the top fails the check with 43,506
+allows 1.5 times that (25,500), so the top fails the check with 43,638
 counted cells. The outline was corrected from these figures (see
 Floorplan).
 

@@ -424,6 +424,36 @@ row.
      - not recorded
      - 0
      - 11,910
+   * - `credit_rule_counter_clear`_ (layout L, first top run)
+     - ncb_top
+     - 1ae239b
+     - GDS
+     - -92.5 (flow, SS, a credit adder net)
+     - not recorded
+     - FF +6.7; shift FF +3.1
+     - not recorded
+     - 0
+     - not recorded
+   * - `credit_rule_counter_clear`_ (layout L)
+     - ncb_port
+     - 686e29d
+     - sign-off (SIGNOFF FAIL: record), own parts
+     - +36.3
+     - 0
+     - +11.2
+     - not recorded
+     - 0
+     - 5,448
+   * - `credit_rule_counter_clear`_ (layout L)
+     - ncb_top
+     - 686e29d
+     - sign-off (SIGNOFF FAIL: gatesim, levels, record; open: size, slack, goals), own parts (flat timing fails in shift)
+     - +25.6 (sign-off); +26.9 (flat)
+     - 0
+     - shift FF +2.3 (sign-off); flat FF +12.5; flat shift FF +0.7
+     - not recorded
+     - 0
+     - 12,030
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst
@@ -439,3 +469,4 @@ row.
 .. _closure_round5: closure_round5.rst
 .. _power_area_recovery: power_area_recovery.rst
 .. _ingress_deskew_fixes: ingress_deskew_fixes.rst
+.. _credit_rule_counter_clear: credit_rule_counter_clear.rst

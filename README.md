@@ -22,84 +22,97 @@ Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** Release 1.3 (commit c7045af) is the current release,
-and the table below gives its figures. It mends two faults at the ports:
-ingress took a NoC flit that was driven before its credit's grant reached
-the pins, and deskew accepted four words of lane skew at `DESKEW_DEPTH` 5
-and 6. The size check now holds the specification's planned cells, and
-scan_clk's skew in shift is judged against 80 ps. `make signoff` on a clean
-clone of c7045af (1 h 31 min on four threads) gave SIGNOFF PASS for
-`ncb_port` and SIGNOFF OPEN for `ncb_top`, whose open items are all listed
-in `signoff/pending`:
+**Not signed off.** Release 1.4 is the current release, and the table
+below gives its figures. It mends two faults: ingress let a NoC flit on the
+pins in its grant's own cycle spend that grant, and a port's event counters
+could read 1 after a power-up with lane_clk_b idle. Both levels were laid
+out again (layout L, built by commit 686e29d), and the top's ECO in shift
+mode now repairs hold alone. `make signoff` on a clean clone of
+686e29d (1 h 40 min on four threads) failed where the record of figures was
+older than the layouts (the partition's setup slack and wire length, the
+top's wire length, and the top's `levels`, which reads the partition's
+verdict) and on two gate runs of the top. The record has since been renewed,
+and what stays open is listed in `signoff/pending`:
 
 - `slack`: the six full and half lane-input hold rows. These are "tool:"
   rows: the command counts the lane budgets from the lane clock pins, which
   reach no register of the top's own, while flat timing across both
   levels, which sees the lane registers inside the partitions, meets hold
   there.
-- `size`: 43,506 cells of the top's own against 25,500, which is 1.5 times
+- `gatesim`: two runs of the final top netlist from the command's third
+  random start (latency_full seed 2, slip seed 5). These are "tool:" rows:
+  the command's simulator does not pass the bench's first noc_clk edge
+  through the top's clock multiplexer, so the design sees three edges where
+  the bench checks its outputs at the fourth. `make netlist-bench` runs both
+  on the final netlists of both levels from a random start in the project's
+  simulator, and both pass. The other 20 gate runs pass.
+- `size`: 43,638 cells of the top's own against 25,500, which is 1.5 times
   the planned 17,000. The plan did not count the VC and last bits that the
   top keeps in flops beside the SRAM words.
-- `goals`: the top's cell area, 11,910 um2 against the release goal of
+- `goals`: the top's cell area, 12,030 um2 against the release goal of
   11,500 um2.
 
 Of the project's own parts, flat timing fails in shift mode, on scan_clk's
-skew at SS (106.3 ps against 80, set by the clock switches' eight
-falling-edge flops) and on the release goal of +5 ps of shift hold at FF
-(+1.2 ps). Every other part passed, `make handoff` read back 98 of 98
-findings, and `make ci` passed on a clean clone of c7045af in 12 min 33 s. The
-records are `runs/ingress_deskew_fixes.rst` and
-`runs/power_area_recovery.rst`.
+skew at SS (92.6 ps against 80) and on the release goal of +5 ps of shift
+hold at FF (+0.7 ps). Every other part passed, and `make handoff` read
+back 98 of 98 findings. The record is `runs/credit_rule_counter_clear.rst`.
 
-| Target | Specification | Measured (release 1.3) | Where from | State |
+| Target | Specification | Measured (release 1.4) | Where from | State |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; open: `slack` (six lane-input rows, tool:), `size`, `goals` | sign-off | open, listed |
-| Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s (three VCs 94.9) | bench `workload`, both sign-off runs | met |
+| Partition sign-off | SIGNOFF PASS | 26 checks pass; `record` failed on moved figures and was renewed | sign-off | met after the renewal |
+| Top sign-off | SIGNOFF PASS | 23 checks pass; `levels` and `record` failed on the old record, since renewed; open: `slack` (six lane-input rows, tool:), `gatesim` (two runs, tool:), `size`, `goals` | sign-off | open, listed |
+| Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s (three VCs 94.3) | bench `workload`, both sign-off runs | met |
 | Credit return, full / half | 25 / 45 ns | 15.25 / 24.75 ns on RTL and routed netlist | bench latency runs; `make latency-netlist` | met |
 | Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 48.0 ns on RTL and routed netlist | same runs | met |
 | Coverage, lines / branches | 90% / 90% | 99.7% / 99.6% (partition), 99.8% / 99.8% (top) | sign-off coverage | met |
-| Mutants, all / control | 85% / 70% | partition 96.7% / 90.0%, top 90.0% / 80.0% | sign-off mutants | met |
-| Synthesized cells | 26,000 partition, 17,000 top's own (the size check allows 1.5 times) | 28,566 partition, 43,506 top | sign-off size | partition met, top open (listed) |
+| Mutants, all / control | 85% / 70% | partition 96.7% / 95.0%, top 90.0% / 80.0% | sign-off mutants | met |
+| Synthesized cells | 26,000 partition, 17,000 top's own (the size check allows 1.5 times) | 28,546 partition, 43,638 top | sign-off size | partition met, top open (listed) |
 | Die at 52% | 4.5 to 1 | partition 63.936 x 139.320 um (8,907.6 um2), top 137.268 x 599.400 um (82,278.4 um2, 4.37 to 1) | floorplan; die-area goals 8,910 / 82,300 um2 | met |
 | Starting utilization | 52% | 52.0% both levels | `make own-checks` | met |
 | Channels between partitions | at most 12 um | 11.976 um | `make own-checks` | met |
-| Setup, all modes and corners | 0 ps | partition +22.8 ps (SS); top +9.1 ps (SS, the RX FIFO crossing); flat +34.2 ps | sign-off slack; `make flat-timing` | met |
-| Hold, all modes and corners | 0 ps | partition +10.1 ps; top shift +5.1 ps (FF); top lane inputs in full and half -144.1 ps (views, "tool:" rows; flat +10.4 ps FF) | sign-off slack; `make flat-timing` | open, listed as tool: |
-| Flat timing across the levels | no miss | full and half pass at SS and FF; shift fails on scan_clk skew at SS; shift hold +21.8 ps (SS), +1.2 ps (FF) | `make flat-timing` | open (skew) |
-| lane_clk insertion through the mux | at most 420 ps | 334.5 ps (SS, flat) | `make flat-timing` | met |
-| noc_clk insertion | at most 600 ps | 481.2 ps (SS, flat) | `make flat-timing` | met |
-| Skew | 80 ps per domain, 100 ps noc_clk across levels | lane 23.7 ps, noc across levels 43.1 ps, noc over the top alone 52.4 ps; scan_clk in shift 106.3 ps (SS), 51.1 ps (FF) | `make flat-timing`, `make own-checks` | open (scan_clk at SS, listed) |
-| Clock slew at TT | at most 60 ps | partition 24.5 ps, top 26.9 ps | sign-off clocks | met |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.19%, top 0.82% | sign-off ir | met |
+| Setup, all modes and corners | 0 ps | partition +36.3 ps (SS); top +25.6 ps (SS, the RX FIFO crossing); flat +26.9 ps | sign-off slack; `make flat-timing` | met |
+| Hold, all modes and corners | 0 ps | partition +11.2 ps; top shift +2.3 ps (FF); top lane inputs in full and half -131.7 ps (views, "tool:" rows; flat +12.5 ps FF) | sign-off slack; `make flat-timing` | open, listed as tool: |
+| Flat timing across the levels | no miss | full and half pass at SS and FF; shift fails on scan_clk skew at SS; shift hold +24.7 ps (SS), +0.7 ps (FF) | `make flat-timing` | open (skew) |
+| lane_clk insertion through the mux | at most 420 ps | 313.6 ps (SS, flat) | `make flat-timing` | met |
+| noc_clk insertion | at most 600 ps | 498.0 ps (SS, flat) | `make flat-timing` | met |
+| Skew | 80 ps per domain, 100 ps noc_clk across levels | lane 13.1 ps, noc across levels 47.4 ps, noc over the top alone 66.5 ps; scan_clk in shift 92.6 ps (SS), 39.7 ps (FF) | `make flat-timing`, `make own-checks` | open (scan_clk at SS, listed) |
+| Clock slew at TT | at most 60 ps | partition 24.0 ps, top 28.5 ps | sign-off clocks | met |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.20%, top 0.82% | sign-off ir | met |
 | SLVT share | at most 32% | 0% | `make own-checks` | met |
 | DRC, LVS, routing | clean | partition 0, pass, 0; top DRC pass, LVS pass, 0 router violations | sign-off | met |
 | Port buffers | a buffer at each switching port | lane buffers in the edge space; sign-off electrical passes | sign-off electrical | met |
-| Rate switches on the netlist | no lane_clk phase under 1 ns | zero delay: 1,352 of 1,352, shortest 1.000 ns; routed delays of the partition: 338 of 338 at SS and at FF, shortest 0.988 ns (SS) and 0.999 ns (FF) at the switch output, within 1 ns less the duty distortion measured there | `make rate-switch-top`; `make rate-switch-port-sdf` | met |
+| Rate switches on the netlist | no lane_clk phase under 1 ns | zero delay: 1,352 of 1,352, shortest 1.000 ns; routed delays of the partition: 338 of 338 at SS and at FF, shortest 0.986 ns (SS) and 0.998 ns (FF) at the switch output, within 1 ns less the duty distortion measured there | `make rate-switch-top`; `make rate-switch-port-sdf` | met |
 | Scan shift | every chain | 44 chains bit-exact (8 in the partition alone) | `make scan-shift-top`, `make scan-shift-port` | met |
 | Known outputs after reset | no X | 6,136 samples of 15 outputs | `make reset-known` | met |
 | Protocol models | no error | all five runs pass | `make model` | met |
 | Lane skew beyond range at `DESKEW_DEPTH` 6 | stays in training | four runs pass | `make skew-bench` | met |
-| Hand-off views read back | each view | 98 of 98 findings pass on the release 1.3 layouts | `make handoff`, which runs `make handoff-check` | met |
+| Counters after a power-up with lane_clk_b idle | 0 | eight runs pass | `make power-up-bench` | met |
+| Testbench on the final netlists | every run | two runs pass from a random start | `make netlist-bench` | met |
+| Hand-off views read back | each view | 98 of 98 findings pass on the layouts of 686e29d | `make handoff`, which runs `make handoff-check` | met |
 
-| Release goal | Release 1.2 | Goal | Release 1.3 | State |
+| Release goal | Release 1.3 | Goal | Release 1.4 | State |
 |---|---|---|---|---|
-| `power_mw` at the workload (estimate, typical-only SRAM views) | 273.49 mW | at most 230 mW | 199.32 mW | met |
-| Top `cell_area_um2` | 12,604.9 um2 | at most 11,500 um2 | 11,910 um2 | open after four changes |
-| Flat shift hold at FF | +0.8 ps | at least +5 ps | +1.2 ps, at a lane output (`p0_lane_tx_data`) | open after three attempts |
-| Top clock slew at TT | 59.6 ps | at most 55 ps | 26.9 ps | met |
+| `power_mw` at the workload (estimate, typical-only SRAM views) | 199.32 mW | at most 230 mW | 199.63 mW | met |
+| Top `cell_area_um2` | 11,910 um2 | at most 11,500 um2 | 12,030 um2 | open after four changes |
+| Flat shift hold at FF | +1.2 ps | at least +5 ps | +0.7 ps, at `u_engine1.u_rx.entry_credit[44]` | open after three attempts |
+| Top clock slew at TT | 26.9 ps | at most 55 ps | 28.5 ps | met |
 
 ## Releases
 
-Release 1.3 is commit c7045af, on the layouts described above. To rebuild
-it: `git checkout c7045af`, make `build/` (a link to a scratch folder will
-do), and run `make signoff`. Against release 1.2 it holds the ingress and
-deskew mends, a clock gate in front of every SRAM clock pin, scan chains
-stitched again after the clock tree, hold repair with the kit's hold cells,
-routed ECO margins by mode and partition budgets for the NoC inputs
-(`runs/power_area_recovery.rst`). What stays open is listed in
-`signoff/pending`. Its layouts are also those of commit 960dee4, on which
-the records measured them first.
+Release 1.4 is the commit that adds this paragraph, on the layouts of
+commit 686e29d. To rebuild it, check it out, make `build/` (a link to a
+scratch folder will do), and run `make signoff`. Against release 1.3 it holds the
+ingress credit rule, the counter clear after a power-up, the upstream models
+of the testbench that spend a grant from the next cycle on, the power-up and
+netlist benches, and the top's ECO that leaves slew and wire length to the
+full and half runs (`runs/credit_rule_counter_clear.rst`). What stays open
+is listed in `signoff/pending`.
+
+Release 1.3 (commit c7045af, `runs/ingress_deskew_fixes.rst`) gave SIGNOFF
+PASS for the partition and SIGNOFF OPEN for the top on the lane-input
+"tool:" rows, the size and the cell-area goal. Its ingress let a flit in its
+grant's own cycle spend the grant, and its counters could read 1 after a
+power-up with lane_clk_b idle.
 
 Release 1.2 (commit cf6194f, `runs/closure_round5.rst`) has the layouts of
 release 1.1. Its `make signoff` gave SIGNOFF PASS for the partition and
@@ -134,12 +147,14 @@ the steps each one runs. The ASAP7 platform is read from
 | `make bench` | every testbench run on the RTL in the simulator (`RUN=word` for some) |
 | `make sram-test` | the SRAM wrapper test |
 | `make skew-bench` | the partition at `DESKEW_DEPTH` 6 against three and four words of lane skew |
+| `make power-up-bench` | the port counters after a power-up with lane_clk_b idle, from set start states |
 | `make synth-port`, `make place-port` | the partition through synthesis, or detailed placement |
 | `make gds-port`, `make views-port` | the partition to GDS, and its LEF and Liberty per corner |
 | `make synth-top`, `make place-top`, `make gds-top` | the top, on the partition's routed views, to placement or to GDS |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
 | `make own-checks`, `make flat-timing` | layout and clock figures of each level, and flat timing across the levels |
 | `make scan-shift-top`, `make reset-known`, `make rate-switch-top`, `make latency-netlist` | the netlist simulations |
+| `make netlist-bench` | two testbench runs on the final netlists of both levels from a random start |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff`, and their read-back |
 | `make rate-switch-port-sdf` | the partition's rate switches with its routed delays at SS and FF |
 | `make -f flow/flow.mk LEVEL=ncb_top routed-picture` | pictures of a routed level (`LEVEL=ncb_port` for the partition) |
