@@ -196,6 +196,15 @@ run wrote 152.41 mW, which left the partitions out. The record now holds the
 figure of the clean clone, 199.63 mW.
 
 
+With the record renewed, ``make signoff`` on a clean clone of 51e6d21
+(release 1.4, 1 h 35 min) gave SIGNOFF PASS for the partition (27 checks)
+and SIGNOFF OPEN for the top (25 checks pass; open: gatesim, size, slack,
+goals, all in ``signoff/pending``). Its DEFs and every figure above came out
+the same, flat timing failed in shift as above, and every other part passed,
+``make netlist-bench`` included. ``make handoff`` read back 98 of 98
+findings, and ``make ci`` passed on a clean clone with an empty HOME in
+698 s.
+
 What failed or went unchecked
 -----------------------------
 

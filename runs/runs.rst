@@ -454,6 +454,26 @@ row.
      - not recorded
      - 0
      - 12,030
+   * - `credit_rule_counter_clear`_ (release 1.4, clean clone)
+     - ncb_port
+     - 51e6d21
+     - sign-off (SIGNOFF PASS, 27 checks), own parts
+     - +36.3
+     - 0
+     - +11.2
+     - not recorded
+     - 0
+     - 5,448
+   * - `credit_rule_counter_clear`_ (release 1.4, clean clone)
+     - ncb_top
+     - 51e6d21
+     - sign-off (SIGNOFF OPEN: gatesim, size, slack, goals), own parts (flat timing fails in shift)
+     - +25.6 (sign-off); +26.9 (flat)
+     - 0
+     - shift FF +2.3 (sign-off); flat FF +12.5; flat shift FF +0.7
+     - not recorded
+     - 0
+     - 12,030
 
 .. _first_placement: first_placement.rst
 .. _ncb_port_first_route: ncb_port_first_route.rst

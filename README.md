@@ -22,17 +22,14 @@ Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** Release 1.4 is the current release, and the table
-below gives its figures. It mends two faults: ingress let a NoC flit on the
-pins in its grant's own cycle spend that grant, and a port's event counters
-could read 1 after a power-up with lane_clk_b idle. Both levels were laid
+**Not signed off.** Release 1.4 (commit 51e6d21) is the current release,
+and the table below gives its figures. It mends two faults: ingress let a
+NoC flit on the pins in its grant's own cycle spend that grant, and a port's
+event counters could read 1 after a power-up with lane_clk_b idle. Both levels were laid
 out again (layout L, built by commit 686e29d), and the top's ECO in shift
-mode now repairs hold alone. `make signoff` on a clean clone of
-686e29d (1 h 40 min on four threads) failed where the record of figures was
-older than the layouts (the partition's setup slack and wire length, the
-top's wire length, and the top's `levels`, which reads the partition's
-verdict) and on two gate runs of the top. The record has since been renewed,
-and what stays open is listed in `signoff/pending`:
+mode now repairs hold alone. `make signoff` on a clean clone of 51e6d21
+(1 h 35 min on four threads) gave SIGNOFF PASS for `ncb_port` and SIGNOFF
+OPEN for `ncb_top`, whose open items are all listed in `signoff/pending`:
 
 - `slack`: the six full and half lane-input hold rows. These are "tool:"
   rows: the command counts the lane budgets from the lane clock pins, which
@@ -54,13 +51,16 @@ and what stays open is listed in `signoff/pending`:
 
 Of the project's own parts, flat timing fails in shift mode, on scan_clk's
 skew at SS (92.6 ps against 80) and on the release goal of +5 ps of shift
-hold at FF (+0.7 ps). Every other part passed, and `make handoff` read
-back 98 of 98 findings. The record is `runs/credit_rule_counter_clear.rst`.
+hold at FF (+0.7 ps). Every other part passed, `make handoff` read back 98
+of 98 findings, and `make ci` passed on a clean clone of 51e6d21 in 11 min
+38 s. The record is `runs/credit_rule_counter_clear.rst`, and the layouts are
+byte-identical to those of the first clean-clone run of 686e29d, on which
+the figures were first measured.
 
 | Target | Specification | Measured (release 1.4) | Where from | State |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | 26 checks pass; `record` failed on moved figures and was renewed | sign-off | met after the renewal |
-| Top sign-off | SIGNOFF PASS | 23 checks pass; `levels` and `record` failed on the old record, since renewed; open: `slack` (six lane-input rows, tool:), `gatesim` (two runs, tool:), `size`, `goals` | sign-off | open, listed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; open: `slack` (six lane-input rows, tool:), `gatesim` (two runs, tool:), `size`, `goals` | sign-off | open, listed |
 | Payload of one port, full rate | at least 96 Gb/s | 96.0 Gb/s (three VCs 94.3) | bench `workload`, both sign-off runs | met |
 | Credit return, full / half | 25 / 45 ns | 15.25 / 24.75 ns on RTL and routed netlist | bench latency runs; `make latency-netlist` | met |
 | Nak to first replayed word, full / half | 36 / 64 ns | 28.0 / 48.0 ns on RTL and routed netlist | same runs | met |
@@ -99,9 +99,9 @@ back 98 of 98 findings. The record is `runs/credit_rule_counter_clear.rst`.
 
 ## Releases
 
-Release 1.4 is the commit that adds this paragraph, on the layouts of
-commit 686e29d. To rebuild it, check it out, make `build/` (a link to a
-scratch folder will do), and run `make signoff`. Against release 1.3 it holds the
+Release 1.4 is commit 51e6d21, on the layouts of commit 686e29d. To
+rebuild it: `git checkout 51e6d21`, make `build/` (a link to a scratch
+folder will do), and run `make signoff`. Against release 1.3 it holds the
 ingress credit rule, the counter clear after a power-up, the upstream models
 of the testbench that spend a grant from the next cycle on, the power-up and
 netlist benches, and the top's ECO that leaves slew and wire length to the
